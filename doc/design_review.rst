@@ -1,0 +1,221 @@
+Isernia-CTJ design review
+=========================
+
+The specification was reviewed before design work by reviewers who had no
+part in writing it and who worked from the requirements and the
+specification alone. Findings R1 to R18 come from that review, and C1 to C4
+from a second reading of the same text. Each row gives the failing case, its
+severity, the fix or the reason for none, and the run that covers it. Bench
+runs are named by their ``+test`` argument, and layout runs are recorded in
+runs/. A row stays open until its covering run has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - An overflow near the end of the build part is seen only after the
+       first bitmap words have overwritten staged values, so the rebuild
+       inserts bitmaps as values. Values still in the hasher carry the old
+       key, and indices that were never staged hold old data.
+     - serious
+     - ``s_build_tready`` stays low after the build part until the inserts
+       have finished and no overflow is pending. The hasher is flushed on
+       overflow, a 512-bit vector marks the staged indices, and the bitmap
+       banks are cleared before bitmap words are taken.
+     - ``rebuild``, with an overflow forced on one of the last entries and
+       bitmap words sent at once
+     - open
+   * - R2
+     - Nine copies of one value fill both of its buckets under any key, and
+       a key of zero puts all values in bucket 0, so the table overflows
+       after each rebuild and ``s_build_tready`` stays low for ever.
+     - serious
+     - The key step is a product with a nonzero constant, so the key is never
+       zero. A programmed key of zero is refused. After eight rebuilds the
+       load is marked failed and the probe rows carry the flag.
+     - ``rebuild``, with duplicate values and a write of a zero key
+     - open
+   * - R3
+     - A rebuild or a ring write changes the key while values are in the
+       hasher, so entries are stored or looked up under a mixture of keys and
+       silently fail to match.
+     - serious
+     - An active key is copied from the programmed key at each start command
+       and changes only while the hasher is empty.
+     - ``key_midload``
+     - open
+   * - R4
+     - A second load that starts while probing stages a build value into a
+       bitmap bank that a group still reads, and keeps the fill counts and
+       translation words of the first load.
+     - serious
+     - A load begins with a start command, taken only when the probe side is
+       idle. Fill counts, staged indices, bitmap banks and translation banks
+       are cleared for each load.
+     - ``two_joins``
+     - open
+   * - R5
+     - Way 0 of a bucket still holds a value of the previous join with a fill
+       count of 0. A comparison of all four ways matches it and returns
+       another code's bitmap.
+     - serious
+     - Lookups compare only the ways below the fill count.
+     - ``two_joins``, with a value that leaves the build dictionary
+     - open
+   * - R6
+     - Valid bits behind a closed clock gate keep their state through a core
+       reset and release a stale group.
+     - serious
+     - The clock gate wrapper ORs the synchronized reset into its enable.
+     - ``core_reset``, and the four-state reset simulation
+     - open
+   * - R7
+     - Counted in edges, output valid comes at E8, not E7, and a group
+       without a match would skip the bitmap stage and leave early.
+     - serious
+     - The latency is 8 by edge count, and each group leaves at E8 or later,
+       in order.
+     - ``latency``, for matched and unmatched groups
+     - open
+   * - R8
+     - A group holds its slot for 7 cycles, which bounds the rate at 4 × W / 7
+       codes per cycle. With two stages added for wire at 8 groups the bound
+       falls to 3.56, below the hot-code goal, and at 4 groups it is 2.29,
+       below 2.5.
+     - serious
+     - ``WINDOW_GROUPS`` is at least the residency, with one more group for
+       each added stage. The goals need 8 groups or more.
+     - ``workload`` and ``hot``, with the reference model's table for 4 to 12
+       groups
+     - open
+   * - R9
+     - Picking the oldest of 32 rows, multiplexing its word, comparing it
+       with all rows and marking the served rows takes about 1,150 ps in RVT
+       at SS against 913 ps.
+     - serious
+     - The loop is shortened before the RTL, by a same-word bit for each
+       pair of rows or by picks for each lane and bank followed by a four-way
+       pick, and it uses low-threshold cells.
+     - Placed timing run, setup at SS
+     - open
+   * - R10
+     - The path from the arbiter to a macro address with five hold buffers
+       is about 1,080 ps derated.
+     - serious
+     - These paths get no hold buffers, since their shortest path is about
+       170 ps at FF, and the arbiter uses low-threshold cells.
+     - Placed timing run, setup at SS and hold at FF after the clock tree
+     - open
+   * - R11
+     - Power straps of 0.080 µm are not in the width table, and a strap wider
+       than 0.032 µm needs 0.072 µm of spacing, so a chip wire on the
+       neighbouring reserved M7 track becomes illegal.
+     - serious
+     - M7 straps are 0.032 µm wide, one to a free track. M6 straps are 0.160
+       or 0.288 µm, and the tracks they clear count in the share.
+     - Router's DRC and the per-layer track count on the routed block
+     - open
+   * - R12
+     - The locked ceiling of 100,000 cells is twice the estimate of 50,000.
+     - serious as raised
+     - None. The ceiling is set at twice the estimate because synthesis
+       settings alone move the count by half. The estimate remains the figure
+       that ``WINDOW_GROUPS`` is set against.
+     - Cell count of the first synthesis, in runs/
+     - open
+   * - R13
+     - The outline was given without a derivation from the cell and macro
+       areas, so the utilization at the first synthesis could miss the 50%
+       start.
+     - minor
+     - The outline is derived from the cell estimate and the macro area at
+       50% utilization, and the first synthesis fixes it.
+     - Floorplan check
+     - open
+   * - R14
+     - ``scan_en`` is held constant in both modes, which the sign-off rejects
+       for an inserted enable.
+     - minor
+     - ``scan_en`` is 0 only in ``func``, and free and timed in ``shift``.
+     - Early sign-off run in ``func`` and ``shift``
+     - open
+   * - R15
+     - A load cut by a core reset passes as complete, beats of the wrong
+       phase and probe codes of another partition have no rule, and build
+       codes can alias.
+     - minor
+     - A start command opens each load. Wrong-phase beats are dropped and
+       counted, build codes carry the partition in [13:9] with [15:14] zero,
+       and probe codes of another partition return the partition-error flag.
+     - ``protocol``
+     - open
+   * - R16
+     - A ready that falls only at the window limit, and a single output
+       register behind a registered ``m_result_tready``, each lose a beat.
+     - minor
+     - Registered readies count the beat accepted in the same cycle, and the
+       output slice has two entries.
+     - ``backpressure``, with random ``m_result_tready``
+     - open
+   * - R17
+     - A ring reset in the middle of a toggle handshake writes zero into a
+       core register.
+     - minor
+     - A four-phase handshake with idle reset values on both sides, and the
+       core takes the configuration as a whole. The interface states what
+       each reset alone does to the configuration.
+     - ``ring_reset`` and ``resets``
+     - open
+   * - R18
+     - Codes 2k and 2k+1 share a translation word. When they are loaded two
+       cycles apart, the read for the second meets the write of the first and
+       one half is lost.
+     - minor
+     - The last written word of each bank is forwarded to a following read
+       of the same word.
+     - ``protocol``, with probe-side entries in code order checked against
+       the model
+     - open
+   * - C1
+     - Stepping the key by x only shifts the hash, so 15 of the 16 bucket
+       bits repeat. With key 1 and the values 1 to 5 times 2^24, both buckets
+       are 0 under all eight keys and five values fail to load.
+     - serious
+     - The new key is the active key times C = 9E3779B97F4A7C15 (hex) modulo
+       F(x), computed by passing C through the flushed hasher.
+     - ``rebuild``, with this dictionary
+     - open
+   * - C2
+     - A slice with no entries in one part of a load has no beat to carry
+       ``tlast``, so the load stays in that phase and the partitioner hangs.
+     - serious
+     - An end-of-part command with ``tlast``, legal in each of the three
+       parts, ends the part. ``tlast`` on a dropped beat does not end a part.
+     - ``protocol``
+     - open
+   * - C3
+     - The last probe group can still sit in the input register when the
+       window and output slice are empty, so a start command taken then lets
+       a staged build value be read as that group's bitmap.
+     - serious
+     - The probe input register is part of the idle condition that a start
+       command waits for.
+     - ``two_joins``, with a late single-beat ``tlast`` and the start command
+       already waiting
+     - open
+   * - C4
+     - After a core reset the rest of an interrupted probe batch is looked up
+       in the next dictionary and returned as valid rows.
+     - serious
+     - From a core reset until the start command takes effect, probe beats
+       are accepted and discarded. The interrupted batch must end before the
+       start command, which waits for its ``tlast``.
+     - ``core_reset``
+     - open

@@ -1,0 +1,680 @@
+Isernia-CTJ specification
+=========================
+
+Isernia-CTJ is one slice of the dictionary-code join in the analytics
+processor. The chip has 32 slices, and each owns one hash partition of both
+dictionaries. A slice builds a hash table from up to 512 build-side codes and
+their 64-bit values, translates up to 2,048 probe-side codes into build-side
+indices through that table, and then answers probe codes at up to four per
+cycle. Each answer is a result row with the build-side index, a match flag and
+the 64-bit filter bitmap of that index, which holds one bit for each of 64
+query filters.
+
+The block is named ``isernia``. It is signed off flat in ASAP7 on a
+seven-layer stack (M1 to M7) at 1.06 GHz. It holds about 50,000 standard cells
+(an estimate) and ten SRAM macros. Configuration and status are reached
+through the chip's register ring. The ports, beat formats, result row and
+registers are specified in doc/interface.rst, and the view of the block from
+the chip in doc/integration.rst.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Target
+   * - Core clock
+     - 943 ps at SS, 0.63 V, 100 C, with 30 ps setup and 8 ps hold
+       uncertainty
+   * - Ring clock
+     - 10 ns, asynchronous to the core clock
+   * - Modes
+     - Functional, and scan shift at 100 MHz
+   * - Probe latency
+     - At most 10 cycles port to port without bank conflicts
+   * - Throughput
+     - 3 codes per cycle sustained on uniform random codes, 4 on a single hot
+       code
+   * - Reorder window
+     - 4 to 12 groups of four rows
+   * - Outline
+     - Rectangle at 1.25:1 and 50% starting utilization
+   * - Pin sides
+     - Streams in on the west edge, results out on the east, ring on the south
+   * - Layers
+     - M1 to M7 only, with every third M7 track reserved and left empty
+   * - Power grid
+     - At most a quarter of the free M6 and M7 tracks
+   * - Threshold voltage
+     - SLVT cells at most 32% of all cells
+   * - Static IR drop
+     - At most 3% per rail, with 4 mW for each SRAM and 10 mW for the
+       256x256 macro
+
+The port delays are given in the section Port budgets.
+
+Levels, clocks and modes
+------------------------
+
+There is one level, ``isernia``. At this size a flat run lays out in
+minutes, so no partition is hardened and the IR-drop limit is
+not divided inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 35 35
+
+   * - Clock
+     - Port
+     - Period
+     - Relation
+   * - ``clk``
+     - ``clk``
+     - 0.943 ns in ``func``, 10 ns in ``shift``
+     - Core clock
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 10 ns in both modes
+     - Asynchronous to ``clk``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 40 45
+
+   * - Mode
+     - Case analysis
+     - Purpose
+   * - ``func``
+     - ``test_mode`` = 0 and ``scan_en`` = 0
+     - Mission mode
+   * - ``shift``
+     - ``test_mode`` = 1, with ``scan_en`` free and timed
+     - Scan shift at 100 MHz on both clocks
+
+The resets ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each
+passes a two-stage synchronizer (``reset_sync``) into its domain. All
+flip-flops use a synchronous reset, because the kit's scan flip-flops have no
+asynchronous reset. In ``shift`` the synchronizers are bypassed by
+``test_mode``, so both domains must be reset after scan before mission use.
+
+The clock gate wrapper ORs the synchronized reset and ``scan_en`` into its
+enable. A gated register therefore takes the reset and the shift, and a valid
+bit behind a closed gate cannot survive a core reset.
+
+The two domains exchange data only through a four-phase handshake in
+``ring_node``, whose two sides both reset to idle. Each round copies the whole
+configuration (key, partition and clear request) into core registers and the
+whole status into a ring-domain copy. Each crossing has a maximum-delay bound
+and no hold check.
+
+Load and probe sequence
+-----------------------
+
+A load fills the slice's memories for one join, and probing then reads them.
+The build stream carries four kinds of beat, selected by ``s_build_tuser``: a
+command, a build-side entry, a bitmap word and a probe-side entry. A load is a
+start command followed by three parts, and runs in this order:
+
+1. The start command waits until the configuration has reached the core and
+   the probe side is idle (no batch open, and the probe input register, the
+   window and the output slice empty). It copies the programmed key into the
+   active key and clears the fill counts and the 512-bit staged-index vector.
+2. Each build-side entry is hashed under the active key and inserted into the
+   table, and its value is staged in the bitmap banks at its build-side index.
+   After the part ends, ``s_build_tready`` stays low until the inserts have
+   finished and no overflow is pending.
+3. If an insert overflowed, the table is rebuilt under a new key (section
+   Rebuild).
+4. The bitmap banks are cleared, and the bitmap words are then written by
+   build-side index.
+5. The translation banks are cleared. Each probe-side entry is then looked up
+   in both of its buckets and the result is written as a translation entry at
+   its probe code.
+6. Once the translation writes are done, ``s_probe_tready`` rises, and probe
+   codes are answered until the next start command takes effect.
+
+Each part ends with ``tlast`` on its last accepted beat, or with an
+end-of-part command, which is how an empty part is ended. Beats of the wrong
+kind for the phase, entries for another partition, and beats that arrive
+after a core reset and before the first start command are dropped and
+counted. The exact rules are given in doc/interface.rst.
+
+The hasher uses only the active key. The key changes at a start command and
+in a rebuild, and both happen only while the hasher is empty, so all values
+in one table are hashed under one key. Lookups compare only the ways below the
+bucket's fill count, so values left from an earlier load never match.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Module
+     - Instance
+     - Function
+   * - ``load_path``
+     - ``u_load``
+     - Holds the five load units below and the value and code macros
+   * - ``build_in``
+     - in ``u_load``
+     - Input register slice of the build stream and the load sequencer
+   * - ``hasher``
+     - in ``u_load``
+     - GF(2^64) multiplier of value and active key, 8 stages
+   * - ``bucket_table``
+     - in ``u_load``
+     - Two-choice, four-way bucketed table with fill counts in flip-flops
+   * - ``rebuild``
+     - in ``u_load``
+     - Key step and reinsertion from the staging copy
+   * - ``translate_load``
+     - in ``u_load``
+     - Lookup of probe-side entries and the writes of translation entries
+   * - ``probe_path``
+     - ``u_probe``
+     - Holds the three probe units below, with the parameter
+       ``WINDOW_GROUPS``
+   * - ``probe_in``
+     - in ``u_probe``
+     - Input register slice of the probe stream at the west edge
+   * - ``probe_window``
+     - in ``u_probe``
+     - Reorder window, bank arbiters and crossbars
+   * - ``result_out``
+     - in ``u_probe``
+     - Two-entry output slice at the east edge
+   * - ``ring_node``
+     - ``u_ring``
+     - Frame decode and forwarding, the ring registers, and the handshake
+       with the core
+   * - ``reset_sync``
+     - ``u_core_reset``, ``u_ring_reset``
+     - Reset synchronizers
+   * - ``sync_cell``, ``clock_gate``
+     - where used
+     - Synchronizer and clock gate wrappers
+   * - ``sram_256x32``
+     - ``u_xlat_ram[0:3]``
+     - Translation banks
+   * - ``sram_128x64``
+     - ``u_bitmap_ram[0:3]``
+     - Bitmap banks
+   * - ``sram_256x256``, ``sram_256x64``
+     - in ``u_load``
+     - Value and code macros of the table
+
+The eight bank macros are instantiated at the top. ``load_path`` drives their
+ports while probing is disabled and ``probe_path`` while it is enabled. A bank
+is therefore used by one phase at a time, in the order of the load sequence.
+
+Codes map to the banks as follows. A build-side index selects one bitmap word,
+and a probe code selects one half of a translation word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Field
+     - Build code
+     - Probe code
+   * - Partition
+     - code[13:9]
+     - code[15:11]
+   * - Index or local address
+     - index = code[8:0]
+     - code[10:0]
+   * - Must be zero
+     - code[15:14]
+     - none
+   * - Bank
+     - bitmap bank index[1:0]
+     - translation bank code[2:1]
+   * - Word
+     - bitmap word index[8:2]
+     - translation word code[10:3]
+   * - Half word
+     - none
+     - code[0]
+
+Probe pipeline
+--------------
+
+All stream ports are registered at the block edge, the ready outputs
+included. A registered ready counts the beat that is accepted in the same
+cycle, and the result side has a two-entry output slice, so no beat is lost
+when ``m_result_tready`` falls.
+
+The probe pipeline is counted in clock edges from E0, the edge at which the
+input handshake takes place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Work
+   * - E0
+     - Codes captured in the west-edge input register
+   * - E1
+     - Group written into the window
+   * - E2
+     - Translation arbitration and merge, with the address captured by the
+       bank
+   * - E3
+     - Translation data registered beside the bank
+   * - E4
+     - Index and match written into the window
+   * - E5
+     - Bitmap arbitration and merge, with the address captured by the bank
+       (no read for a row without a match)
+   * - E6
+     - Bitmap data registered beside the bank
+   * - E7
+     - Bitmap written into the window
+   * - E8
+     - Output slice loaded, and ``m_result_tvalid`` high from this edge
+
+The latency is 8 cycles, against the limit of 10 cycles. A group
+leaves no earlier than E8, and groups leave in the order they arrived. A
+group without a match reads no bitmap but still waits for E8, so the latency
+does not depend on the data. A group whose requests wait for a bank leaves
+later, and the groups behind it wait with it.
+
+Reorder window
+~~~~~~~~~~~~~~
+
+The window holds ``WINDOW_GROUPS`` groups of four rows. A group is written at
+E1 and leaves at E8, so it holds its slot for 7 cycles. To accept a group in
+each cycle the window needs at least 7 groups, and the hot-code goal of four
+codes per cycle depends on that. In general the rate is bounded by
+4 × ``WINDOW_GROUPS`` / R codes per cycle for a residency of R cycles. Each
+register stage added for wire length raises R by one, so it needs one more
+group. ``WINDOW_GROUPS`` is 8 as planned, one group above the residency,
+pending the cell count of the first synthesis. The accepted range is 4 to 12.
+
+For each bank an arbiter grants the oldest waiting request and merges all
+waiting requests for the same word into that read. The four translation banks
+are served first in the pipeline and the four bitmap banks later. The grant,
+the word multiplexer, the comparison of that word with all rows and the
+marking of the served rows form a loop that must close in one cycle. Built
+literally over 32 rows it takes about 1,150 ps in RVT cells at SS (an
+estimate), so the loop is shortened before the RTL is written. Either of two
+forms is accepted:
+
+* a same-word bit for each pair of rows, computed when a row's address is
+  written, or
+* an oldest-first pick for each lane and bank, followed by a four-way pick by
+  age.
+
+The arbiter and its address multiplexer use low-threshold cells within the
+SLVT share. The paths from the arbiter to a bank's address take no hold
+buffers, because their shortest path is about 170 ps at FF (an estimate)
+against a macro hold time of 55 ps.
+
+Hasher
+------
+
+The hasher computes h = v · K mod F(x) in GF(2^64), where v is the 64-bit
+value, K the active key and F(x) = x^64 + x^4 + x^3 + x + 1, a primitive
+polynomial. It is the most-significant-bit-first polynomial-basis multiplier,
+in which row i forms R(i) = R(i-1) · x mod F(x) + v[64-i] · K and R(64) is
+the product. The recurrence is the conventional multiplication algorithm of
+Section 2 of "Low-Complexity Bit-Parallel Systolic Multipliers over GF(2^m)"
+by Lee, Chen, Chen and Lu. The bit-level array follows the MSB-first cell
+equation and two-dimensional array of Section 2 of "Two systolic
+architectures for multiplication in GF(2^m)".
+
+Each row is a column of AND gates and XOR gates. Because F is fixed, the
+reduction feeds the previous row's bit 63 only into bits 0, 1, 3 and 4. The
+references place a register after each row. At 943 ps eight rows fit in one
+cycle (an estimate), so the 64 rows are cut into 8 stages of 8 rows, which
+take one value per cycle with 8 cycles of latency. The key is not pipelined
+along with the values, and this is why it may change only while the hasher is
+empty.
+
+Hash table
+----------
+
+The table has 256 buckets of four ways. Row b of the value macro holds the
+four 64-bit values of bucket b, way w in bits [64w+63:64w], and row b of the
+code macro holds their 16-bit build codes in bits [16w+15:16w]. A value has
+two candidate buckets, b1 = h[7:0] and b2 = h[15:8]. A 3-bit fill count for
+each bucket (256 × 3 bits in flip-flops) gives the number of ways in use.
+
+An insert goes to the less full bucket, to b1 when both hold the same number
+of values, and takes the way given by that bucket's fill count. When b1
+equals b2 the value has only one bucket. An insert that finds both buckets
+full is an overflow.
+
+The macros have no write mask, so a row is written by read-modify-write. The
+last written row is forwarded to a following read of the same row, so
+back-to-back inserts into one bucket keep both values. A lookup reads both
+buckets, compares the ways below each fill count in the order b1 ways 0 to 3,
+then b2 ways 0 to 3, and returns the first match.
+
+A translation entry is 16 bits: the build-side index in [8:0], the match flag
+in [9] and zero in [15:10]. A 32-bit translation word holds two entries, half
+0 in bits [15:0] and half 1 in bits [31:16]. Translation words are also
+written by read-modify-write with the last written word forwarded, so two
+codes of one word loaded back to back keep both halves.
+
+Rebuild
+-------
+
+An overflow starts a rebuild once the inserts in flight have finished. The
+hasher is flushed, and the active key K is replaced by K · C mod F(x), where
+C = 9E3779B97F4A7C15 (hex) is a fixed constant with 38 of its 64 bits set.
+The hasher forms the product itself. C enters as a value, the new key is
+taken from the output, and the key register changes while the hasher is
+empty again. The new key is never zero, since K and C are nonzero elements of
+a field. The fill counts are then cleared, and each index marked in the
+staged-index vector is reinserted in ascending order, with its value read
+back from the staging copy in the bitmap banks.
+
+The key is not stepped by multiplying it by x. That would multiply each hash
+by x, which shifts h left by one place with feedback from h[63], so 15 of the
+16 bucket-select bits would be old hash bits and values that collided would
+mostly collide again. With key 1 and the build values 1 to 5 times 2^24, for
+example, h[15:0] stays zero under all eight stepped keys, and five values fail
+to load into an almost empty table. A product with a dense constant makes
+each bucket-select bit depend on all 64 bits of the hash.
+
+If the eighth rebuild also overflows, the load is marked failed. The rest of
+the load is then taken part by part without writing anything, probing is
+enabled, and all probe rows carry the load-failed flag.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 10 17 33
+
+   * - Instance
+     - Macro
+     - Words × bits
+     - Size (µm)
+     - Content
+   * - ``u_value_ram`` (in ``u_load``)
+     - fakeram7_256x256
+     - 256 × 256
+     - 33.25 × 84.00
+     - Four 64-bit values for each bucket
+   * - ``u_code_ram`` (in ``u_load``)
+     - fakeram_256x64
+     - 256 × 64
+     - 16.72 × 42.00
+     - Four 16-bit build codes for each bucket
+   * - ``u_xlat_ram[0:3]``
+     - fakeram7_256x32
+     - 256 × 32
+     - 8.36 × 42.00
+     - Translation entries, two in each word
+   * - ``u_bitmap_ram[0:3]``
+     - fakeram7_128x64
+     - 128 × 64
+     - 16.72 × 21.60
+     - Filter bitmaps by build-side index, and the staging copy of the build
+       values until the bitmap part begins
+
+The ten macros take 6,344 µm². They are single-port and have no write mask.
+The address is captured at a clock edge and read data follows 218 ps later,
+and the inputs have 50 ps of setup and hold. A read during a write returns
+the old data. These figures come from a typical-only view, so timing applies
+a 10% derate (read data at 240 ps, setup and hold of 55 ps), and the figures
+that rest on them are estimates. All signal pins lie on the west edge of
+their macro in M4, and the supply pins are M4 stripes across the macro.
+fakeram7_128x64 ships no simulation model, so the project provides one behind
+its wrapper.
+
+Floorplan
+---------
+
+Data flows from west to east. The outline is derived from the cell estimate
+and the macro area at 50% utilization, where utilization counts standard cells
+and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Item
+     - Derivation
+     - Value
+   * - Standard cells (estimate)
+     - 50,000 × 0.08 µm²
+     - 4,000 µm²
+   * - Macros
+     - section Memories
+     - 6,344 µm²
+   * - Core area at 50%
+     - 2 × (4,000 + 6,344) µm²
+     - 20,688 µm²
+   * - Core at 1.25:1
+     - width = √(1.25 × 20,688)
+     - 161 × 129 µm
+
+The first synthesis replaces the estimate with its measured cell area and
+fixes the outline. As a measure of the sensitivity, a mean cell area of
+0.12 µm² would need 176 × 141 µm by the same rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Object
+     - Placement
+   * - ``u_value_ram``
+     - Flush with the north-west corner, mirrored so that its pins face east
+   * - Table logic and comparators
+     - East of the value macro, between it and the code macro
+   * - ``u_code_ram``
+     - North edge, east of the table logic, with its pins facing the logic
+   * - Hasher array
+     - South of the table logic
+   * - ``u_xlat_ram[0:3]``
+     - North edge, east of the code macro, in two pairs. The west macro of a
+       pair is mirrored, so that both pin edges face a shared channel at least
+       12 µm wide for the crossbar and the hold buffers of the data inputs
+   * - ``u_bitmap_ram[0:3]``
+     - South edge, in two columns of two macros, the west column mirrored, with
+       their pin edges facing a shared channel of the same width
+   * - Probe window and arbiters
+     - Between the translation and bitmap banks, so that both crossbars run
+       north and south from it
+   * - Result slice
+     - Along the east edge
+   * - Stream input slices
+     - Southern half of the west edge
+   * - Ring node, crossings, reset synchronizers
+     - South-west corner
+   * - Clock root
+     - South edge, centre
+
+Along the north edge the value, code and translation macros take 83.4 µm and
+the two channels 24 µm, which leaves 53.6 µm of the 161 µm for the table logic
+and the east end of the window. The value macro leaves 45 µm below it for the
+input slices, the ring node and the hasher. Between the translation banks and
+the two rows of bitmap banks there are about 44 µm for the window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 42 10 20
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Length at 0.192 µm
+   * - West, southern half
+     - M4
+     - ``s_build_*``, ``s_probe_*``
+     - 208
+     - 40 µm
+   * - East
+     - M4
+     - ``m_result_*``
+     - 363
+     - 70 µm
+   * - South
+     - M5
+     - ring (36), scan and ``test_mode`` (18), ``clk`` and ``rst_n`` at the
+       centre
+     - 56
+     - 11 µm
+
+The pin lengths assume one pin on every fourth track (0.192 µm), a planning
+figure that the pin placement script may tighten.
+
+Metal stack and power grid
+--------------------------
+
+The kit's technology is cut to seven layers by the stack script. It writes
+into the build folder a technology LEF, a track set-up, the global router's
+layer range, the wire RC settings and the extraction rules, all without M8,
+M9, V7 and V8. The kit's decks apply unchanged. All signal, clock and
+supply wires stay on M1 to M7, and signals route on M2 to M7.
+
+M7 runs vertically with a track pitch of 0.064 µm, and its first track lies
+0.016 µm from the block origin. Every third track, counted from that first
+track, is reserved for the chip's wires across the block, which puts the
+reserved tracks at x = 0.016 + 0.192·n µm. A routing blockage covers each
+reserved track over the full height of the block, and the abstract carries
+the same blockages. The other two tracks in three are free.
+
+A wire wider than 0.032 µm needs 0.072 µm of spacing on M6 and M7. A wide M7
+strap would therefore make a minimum-width wire on the next track illegal,
+reserved tracks included, so M7 straps are 0.032 µm wide and each takes one
+free track. M6 straps may use the wider widths of the width table, and a
+strap's share counts all tracks that it and its spacing clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 30 35
+
+   * - Layer
+     - Direction
+     - Grid use
+     - Tracks taken by one strap
+   * - M1, M2
+     - horizontal
+     - Cell rails
+     - not counted
+   * - M5
+     - vertical
+     - Straps to the rails and the macro pins
+     - not counted
+   * - M6
+     - horizontal
+     - Straps of 0.160 or 0.288 µm
+     - 5 or 7
+   * - M7
+     - vertical
+     - Straps of 0.032 µm, and the supply pins
+     - 1
+
+The grid takes at most a quarter of the free tracks on each of M6 and M7,
+which on M7 is a sixth of all tracks. At the derived outline M7 has about
+2,515 tracks across the core, of which 839 are reserved and at most 419 may
+carry straps. M6 has about 2,015 tracks, so the grid may clear 503 of them,
+which allows up to 100 straps of 0.160 µm or 71 of 0.288 µm. These counts
+move with the outline. The per-layer count of reserved, power and signal
+tracks on the routed block is the measure. The supply pins ``VDD`` and
+``VSS`` are the M7 straps.
+
+IR drop budget
+--------------
+
+The static drop may reach 3% of the supply on each of ``VDD`` and ``VSS``,
+which is 21 mV at the typical 0.70 V at which it is checked. The block is one
+level and holds its whole share, measured from its M7 pins. The drop of the
+chip's grid up to those pins adds to it.
+
+The macros are taken at 10 mW for the value macro and 4 mW for each of the
+other nine, 46 mW in all, which is 66 mA on each rail at 0.70 V. The value
+macro alone draws about 14 mA, so the largest local load sits in the
+north-west corner. The standard-cell power comes from the workload run on the
+routed netlist, so the budget is an estimate until that run lands.
+
+Scan and clocks
+---------------
+
+Eight scan chains are inserted in layout. Chains 0 to 6 hold the flip-flops of
+``clk`` and chain 7 those of ``ring_clk``, and chain i runs from
+``scan_in[i]`` to ``scan_out[i]``. Flip-flops are swapped for scan flip-flops
+after the floorplan and stitched by location after global placement. No
+chain ends on the first stage of a synchronizer. Shift runs at 100 MHz on
+both clocks with ``test_mode`` at 1. Clock gates are ICG cells with their
+test enable on ``scan_en``.
+
+The ``clk`` tree is rooted at the south-centre pin. The SRAM clock pins get a
+separate branch, which is balanced against the register tree once it is
+built. The ``ring_clk`` tree serves the flip-flops of ``ring_node``. The
+clock arrivals at the port registers are kept close to their mean, from which
+the port budgets count.
+
+Port budgets
+------------
+
+The budget is the part of each path that lies outside the block, given as an
+input or output delay. What is left inside is the period less the budget and
+30 ps of setup uncertainty. It holds the input buffer, the wire to the edge
+register and its setup, or the clock-to-output delay and the wire to the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 32 16 20
+
+   * - Interface
+     - Edge
+     - Ports
+     - Budget
+     - Left inside
+   * - Build stream
+     - west
+     - ``s_build_*`` inputs and ``s_build_tready``
+     - 470 ps
+     - 443 ps
+   * - Probe stream
+     - west
+     - ``s_probe_*`` inputs and ``s_probe_tready``
+     - 380 ps
+     - 533 ps
+   * - Result stream
+     - east
+     - ``m_result_*`` outputs and ``m_result_tready``
+     - 470 ps
+     - 443 ps
+   * - Register ring
+     - south
+     - ``ring_in_*``, ``ring_out_*``, in both modes
+     - 4 ns
+     - 5.97 ns
+   * - Scan
+     - south
+     - ``scan_in``, ``scan_out``, ``scan_en``, in ``shift``
+     - 4 ns
+     - 5.97 ns
+
+The ready outputs carry the budget of their interface, because the neighbour
+samples them over the same wires. ``rst_n`` and ``ring_rst_n`` are
+asynchronous and bounded by a maximum delay to their synchronizers.
+``test_mode`` is constant in each mode.
+
+Reference model results
+-----------------------
+
+The reference model, its throughput table for 4 to 12 window groups, and the
+figures that set ``WINDOW_GROUPS`` are given in doc/models.rst.
+
+Status
+------
+
+RTL freeze is not declared yet. The outline, ``WINDOW_GROUPS`` and the
+figures marked as estimates stay open until the first synthesis and
+placement, whose measured values are kept in runs/.
