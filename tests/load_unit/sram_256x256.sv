@@ -1,0 +1,22 @@
+module sram_256x256 (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [255:0] wd,
+  output logic [255:0] rd
+);
+
+  logic [255:0] memory [256];
+
+  // read during a write returns the old word
+  always_ff @(posedge clk) begin
+    if (ce) begin
+      rd <= memory[addr];
+      if (we) begin
+        memory[addr] <= wd;
+      end
+    end
+  end
+
+endmodule
