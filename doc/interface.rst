@@ -592,16 +592,16 @@ during a ring reset, and ``ring_in_valid`` is ignored.
      - Minimum length
      - Reason
    * - ``rst_n``
-     - 16 ``clk`` cycles
-     - Covers the two synchronizer stages, the cycles for which the
-       synchronous reset is held while the pipeline stages clear (the
-       hasher's eight stages among them), and the return of the core side of
-       the ring handshake to idle
+     - 40 ns (43 ``clk`` cycles in ``func``)
+     - Covers the two synchronizer stages and the pipeline clear, and holds
+       the core side of the ring handshake idle until the ring side has
+       stopped sampling the status copy, which it may do up to three
+       ``ring_clk`` edges after the acknowledge falls
    * - ``ring_rst_n``
-     - 4 ``ring_clk`` cycles
-     - Covers the two synchronizer stages, the edge at which the ring
-       registers clear, and the return of the ring side of the handshake to
-       idle
+     - 40 ns (4 ``ring_clk`` cycles)
+     - Covers the two synchronizer stages, and holds the ring side of the
+       handshake idle until the core has stopped sampling the configuration,
+       three ``clk`` cycles plus 5 ns after the request falls
 
 The clock of a domain must run while its reset is held for its minimum
 length. In ``shift`` mode ``test_mode`` bypasses the synchronizers, so both

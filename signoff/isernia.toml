@@ -16,12 +16,15 @@ sdc = ["constraints/isernia_shift.sdc"]
 
 [[macro]]
 name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"

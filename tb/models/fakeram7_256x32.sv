@@ -1,0 +1,27 @@
+module fakeram7_256x32 (
+  output logic [31:0]    rd_out,
+  input  logic [7:0]     addr_in,
+  input  logic           we_in,
+  input  logic [31:0]    wd_in,
+  input  logic           clk,
+  input  logic           ce_in
+);
+
+  logic [31:0]    memory [0:255];
+
+  // an idle edge leaves the read data unknown, as in the kit's models
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if ($isunknown({we_in, addr_in})) begin
+        for (int row = 0; row <= 255; row++)
+          memory[row] <= 'x;
+      end else if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
