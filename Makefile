@@ -1,0 +1,44 @@
+# isernia build: RTL checks, synthesis, layout stages and sign-off
+# every result lives under build/, which may be a link to a cache folder
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+BUILD       ?= build
+THREADS     ?= 8
+RTL         := $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))')
+STAMP       := scripts/stamp.sh
+
+.PHONY: all help
+all: place
+
+help:
+	@echo "make test      the checks that CI runs"
+	@echo "make place     synthesis, floorplan, grid and global placement"
+	@echo "make signoff   the whole flow to GDS and the sign-off run"
+	@echo "make model     the protocol models (not part of CI)"
+
+# content stamps: a stage reruns when the content of its inputs changes
+$(BUILD)/stamps/%.sha: FORCE
+	@$(STAMP) $@ $(STAMP_FILES_$*)
+FORCE:
+
+include tools/tools.mk
+include flow/flow.mk
+
+# sign-off runs; each partial run gets its own folder, since a run empties it
+SIGNOFF_CONFIG := signoff/isernia.toml
+CI_CHECKS      := lock,design,bench
+
+.PHONY: test check-function early signoff model
+
+test:
+	scripts/run_tests.sh check-function place equiv early check-floorplan
+
+check-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/function
+
+early: $(BUILD)/layout/placed.def
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(BUILD)/signoff/early
+
+model:
+	model/run_models.sh $(BUILD)/model

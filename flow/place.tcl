@@ -1,0 +1,176 @@
+set_thread_count $::env(THREADS)
+set started [clock seconds]
+set reports $::env(REPORT_DIR)
+set flow_dir [file dirname [info script]]
+
+read_db $::env(GRID_DB)
+set block [ord::get_db_block]
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty $lib
+}
+set_dont_use $::env(DONT_USE)
+
+# Any warning while the constraints are read, such as a name that matches
+# nothing, stops the flow.
+log_begin $reports/sdc.log
+read_sdc $::env(FLOW_SDC)
+log_end
+set log [open $reports/sdc.log]
+set warnings [lsearch -all -inline [split [read $log] "\n"] {*WARNING*}]
+close $log
+if {[llength $warnings] > 0} {
+  error "place: the constraints gave warnings:\n[join $warnings \n]"
+}
+source $::env(KIT_RC)
+source $::env(KIT_ROUTE)
+
+# first placement, for the pins and the scan order
+global_placement -skip_io -density $::env(PLACE_DENSITY)
+source $flow_dir/pins.tcl
+source $flow_dir/scan_stitch.tcl
+
+# Every endpoint must be timed, by a clock or by a bound on its path. The
+# scan inputs and outputs are left out, because mission mode holds scan_en
+# low and the shift mode times them.
+check_setup -verbose -unconstrained_endpoints > $reports/unconstrained.txt
+set log [open $reports/unconstrained.txt]
+set unconstrained {}
+foreach line [split [read $log] "\n"] {
+  set pin [string trim $line]
+  if {$pin eq "" || [string match Warning* $pin] || [string match scan_out* $pin]} {
+    continue
+  }
+  if {[regexp {^(.*)/SI$} $pin -> inst_name] && [string match SDF* [[[$block findInst $inst_name] getMaster] getName]]} {
+    continue
+  }
+  set target [expr {[string first / $pin] >= 0 ? [get_pins $pin] : [get_ports $pin]}]
+  if {[llength [find_timing_paths -to $target -path_delay max]] > 0} {
+    continue
+  }
+  lappend unconstrained $pin
+}
+close $log
+if {[llength $unconstrained] > 0} {
+  error "place: [llength $unconstrained] unconstrained endpoints, such as [lrange $unconstrained 0 4]"
+}
+
+# timing-driven placement and repair
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# a buffer on every port but the clocks
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getName] in {clk ring_clk} || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) \
+    -buffer_name [$bterm getName]_port -net_name [$bterm getName]_buffered
+}
+
+# Repair buffers no net that case analysis holds constant, so the scan
+# enable is freed while it runs, which gives scan_en its buffer tree.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+global_connect
+
+# scan enable tree
+set tree_nets [list [[$block findBTerm scan_en] getNet]]
+set tree_buffers 0
+set tree_fanout 0
+set tree_depth 0
+while {[llength $tree_nets] > 0} {
+  set next {}
+  foreach net $tree_nets {
+    set fanout 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr fanout
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+        incr tree_buffers
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set tree_fanout [expr {max($tree_fanout, $fanout)}]
+  }
+  set tree_nets $next
+  incr tree_depth
+}
+puts "place: scan_en tree of $tree_buffers buffers in $tree_depth levels, fanout at most $tree_fanout"
+if {$tree_fanout > $::env(SCAN_ENABLE_FANOUT)} {
+  error "place: a net of the scan_en tree drives $tree_fanout loads"
+}
+
+# legal placement
+detailed_placement
+check_placement -verbose -report_file_name $reports/placement_faults.txt
+
+# supplies
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+if {$unconnected > 0} {
+  error "place: $unconnected supply pins are on no net"
+}
+
+# results
+write_db $::env(PLACE_DB)
+write_def $::env(PLACED_DEF)
+write_verilog -remove_cells $::env(TAP_CELL) $::env(PLACED_NETLIST)
+
+estimate_parasitics -placement
+report_design_area
+report_wns
+report_tns
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew capacitance fanout} > $reports/place_paths.txt
+set worst {}
+foreach path [find_timing_paths -path_delay max -group_path_count 10 -sort_by_slack] {
+  lappend worst [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]]]
+}
+puts "place: worst ten paths, slack in ps"
+foreach path [lrange [lsort -real -index 0 $worst] 0 9] {
+  puts [format "  %8.1f  %s -> %s" {*}$path]
+}
+
+# Static drop estimate with the specification's macro powers and a uniform
+# activity. Before the clock tree a clock gate drives its whole branch, so a
+# point near a gate reads worse than the routed block will.
+foreach {master power} $::env(MACRO_POWER) {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      set_pdnsim_inst_power -inst [$inst getName] -power $power
+    }
+  }
+}
+set_power_activity -global -activity $::env(POWER_ACTIVITY)
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -voltage_file $reports/ir_$net.csv
+}
+
+# congestion estimate
+global_route -allow_congestion -verbose
+puts "place: [expr {[clock seconds] - $started}] s"

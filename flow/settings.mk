@@ -1,0 +1,58 @@
+# layout settings by stage, read by flow/flow.mk and handed to the scripts
+
+# libraries
+CELL_FLAVOURS  := R L SL
+CELL_LEFS      := $(foreach flavour,$(CELL_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+MACRO_MASTERS  := fakeram7_256x256 fakeram_256x64 fakeram7_256x32 fakeram7_128x64
+MACRO_LEFS     := $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+SLOW_LIBS      := $(foreach flavour,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib.gz))) \
+                  $(foreach flavour,RVT LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib) \
+                  $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+TAP_CELL       := TAPCELL_ASAP7_75t_R
+PORT_BUFFER    := BUFx2_ASAP7_75t_R
+SITE           := asap7sc7p5t
+DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* ICG*
+
+# floorplan
+# The core is sized from the synthesized cell area plus the macros, and snapped
+# to a step of 2.16 um in height (2.70 um in width), which is a whole number of
+# rows, sites and M4 tracks, so that every macro edge lands on the M4 grid.
+CORE_UTILIZATION := 0.50
+CORE_ASPECT      := 1.25
+CORE_STEP        := 2.16
+CORE_MARGIN      := 2.16
+BANK_CHANNEL     := 15.12
+EAST_STRIP       := 21.60
+MACRO_HALO       := 2.16
+TAP_DISTANCE     := 25
+RESERVED_PITCH   := 0.192
+RESERVED_OFFSET  := 0.016
+
+# pins
+SIDE_PIN_LAYER  := M4
+SOUTH_PIN_LAYER := M5
+
+# scan, with the synchronizers' first stages named by register
+SCAN_CHAINS        := 8
+SCAN_RING_CHAIN    := 7
+SCAN_FIRST_STAGES  := meta reset_meta
+SCAN_BAND          := 10.8
+SCAN_ENABLE_FANOUT := 64
+
+# power grid
+# Every pitch is a whole number of tracks: 112 on M5 (90 over the macros),
+# 84 on M6, and on M7 14 reserved pitches, so that the M7 pair keeps to the
+# same two free tracks.
+PDN_M5_WIDTH       := 0.12
+PDN_M5_PITCH       := 5.376
+PDN_MACRO_M5_PITCH := 4.32
+PDN_M6_WIDTH       := 0.288
+PDN_M6_PITCH       := 5.376
+PDN_M7_PITCH       := 2.688
+PDN_CUT_PITCH      := 0.08
+PDN_TRACK_SHARE    := 0.25
+MACRO_POWER        := fakeram7_256x256 0.010 fakeram_256x64 0.004 fakeram7_256x32 0.004 fakeram7_128x64 0.004
+POWER_ACTIVITY     := 0.2
+
+# placement
+PLACE_DENSITY := 0.62
