@@ -24,6 +24,8 @@ FORCE:
 
 include tools/tools.mk
 include flow/flow.mk
+include tools/sim.mk
+include scripts/checks.mk
 
 # sign-off runs; each partial run gets its own folder, since a run empties it
 SIGNOFF_CONFIG := signoff/isernia.toml
@@ -32,7 +34,8 @@ CI_CHECKS      := lock,design,bench
 .PHONY: test check-function early signoff model
 
 test:
-	scripts/run_tests.sh check-function place equiv early check-floorplan
+	scripts/run_tests.sh check-function check-reset-x check-reset-x-bad place equiv early \
+		check-floorplan check-scan-shift check-scan-shift-bad check-layout-targets-bad
 
 check-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/function
