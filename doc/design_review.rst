@@ -4,7 +4,9 @@ Isernia-CTJ design review
 The specification was reviewed before design work by reviewers who had no
 part in writing it and who worked from the requirements and the
 specification alone. Findings R1 to R18 come from that review, and C1 to C4
-from a second reading of the same text. Each row gives the failing case, its
+from a second reading of the same text. The fixes for C1 to C4 changed the
+architecture, so they were reviewed again by a reader given only the
+requirements and the changes, and D1 to D5 are that review's findings. Each row gives the failing case, its
 severity, the fix or the reason for none, and the run that covers it. Bench
 runs are named by their ``+test`` argument, and layout runs are recorded in
 runs/. A row stays open until its covering run has passed.
@@ -217,5 +219,58 @@ runs/. A row stays open until its covering run has passed.
      - From a core reset until the start command takes effect, probe beats
        are accepted and discarded. The interrupted batch must end before the
        start command, which waits for its ``tlast``.
+     - ``core_reset``
+     - open
+   * - D1
+     - A key of zero makes every hash zero, and zero times C is zero, so all
+       nine keys of a load put every value in bucket 0.
+     - minor
+     - None needed. A programmed key of zero is refused by the ring node, the
+       key register resets to a nonzero value, and a product of nonzero
+       field elements is nonzero.
+     - ``rebuild``, with a zero key written through the ring
+     - open
+   * - D2
+     - Passing C through the hasher makes all 64 product bits live, where
+       lookups alone need 16, so the XOR array keeps about 6,000 more cells
+       beside the bucket macro.
+     - minor
+     - None. The full array is the plan's hasher, and the cell count of the
+       first synthesis, which includes it, sets the window depth.
+     - the first synthesis's count in runs/
+     - open
+   * - D3
+     - An end-of-part command without ``tlast`` left it open whether the part
+       ends, and a second end-of-part after a part already ended by ``tlast``
+       would end the next part empty without any error.
+     - minor
+     - The end-of-part command names the part that it ends in tdata[9:8] and
+       ends it with or without ``tlast``. A command that names another part
+       is dropped as an unknown command.
+     - ``protocol``, and the load unit bench's ``empty`` case with a stray
+       end-of-part
+     - open
+   * - D4
+     - If no probe ``tlast`` comes before the next load (an empty batch, the
+       first load after reset, a retry after a failed load), the start
+       command waits for ever.
+     - serious
+     - No batch is open after a core reset, and an empty batch is one null
+       beat (``tkeep`` zero) with ``tlast``. A failed load still enables
+       probing, so its batch ends as usual.
+     - ``protocol`` and ``core_reset``
+     - open
+   * - D5
+     - After a core reset the sender cannot see when the interrupted batch
+       has drained. A start command taken in a gap of that batch lets its
+       remaining beats be answered from the next dictionary, and a batch
+       presented just before the reset is lost.
+     - serious
+     - Partly fixed. Discarded beats keep the batch open, so a start command
+       waits for the interrupted batch's ``tlast`` once any of its beats has
+       arrived. Rows answered by the wrong load carry that load's id in
+       bits [79:76], so the aggregator can detect them. A batch presented
+       before a core reset is lost, as every row in flight is, and must be
+       sent again after the next start command.
      - ``core_reset``
      - open
