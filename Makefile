@@ -44,4 +44,6 @@ early: $(BUILD)/layout/placed.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(BUILD)/signoff/early
 
 model:
+	python3 model/isernia_model.py selftest
+	python3 model/isernia_model.py table
 	model/run_models.sh $(BUILD)/model

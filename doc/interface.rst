@@ -630,7 +630,16 @@ Core reset alone
 A probe batch cut by a core reset must be finished by the sender, up to its
 ``tlast``, before the start command of the next load is sent, and the next
 batch must begin after that start command. The block discards the rest of
-the cut batch, and the start command waits for its ``tlast``.
+the cut batch, and the start command waits for its ``tlast``. A start command
+that was already waiting on the build stream when the reset came must be
+withdrawn by the sender and sent again after the cut batch has ended, because
+otherwise the rest of that batch is answered from the new load.
+
+A start command may overtake the first beat of a probe batch. Such a batch is
+then answered wholly from the new load, never partly from each, and its rows
+carry the new load id. A sender that needs every batch answered from its own
+load sends the next start command only after the first beat of the current
+load's last batch has been accepted.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
