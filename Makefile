@@ -46,4 +46,4 @@ early: $(BUILD)/layout/placed.def
 model:
 	python3 model/isernia_model.py selftest
 	python3 model/isernia_model.py table
-	model/run_models.sh $(BUILD)/model
+	BUILD=$(BUILD) model/run_models.sh
