@@ -9,7 +9,7 @@ RTL         := $(shell python3 -c 'import json;print(" ".join(json.load(open("de
 STAMP       := scripts/stamp.sh
 
 .PHONY: all help
-all: place
+all: gds
 
 help:
 	@echo "make test      the checks that CI runs"
@@ -24,6 +24,7 @@ FORCE:
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/backend.mk
 include tools/sim.mk
 include scripts/checks.mk
 
@@ -31,7 +32,7 @@ include scripts/checks.mk
 SIGNOFF_CONFIG := signoff/isernia.toml
 CI_CHECKS      := lock,design,bench
 
-.PHONY: test check-function early signoff model
+.PHONY: test check-function early signoff signoff-run check-scan-shift-final model
 
 test:
 	scripts/run_tests.sh check-function check-reset-x check-reset-x-bad place equiv early \
@@ -42,6 +43,16 @@ check-function:
 
 early: $(BUILD)/layout/placed.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(BUILD)/signoff/early
+
+# the whole flow to GDS, the sign-off run and the project's own checks
+signoff:
+	scripts/run_tests.sh signoff-run check-reset-x check-scan-shift-final check-layout-targets views
+
+signoff-run: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+check-scan-shift-final: $(FINAL_NETLIST)
+	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 
 model:
 	python3 model/isernia_model.py selftest

@@ -97,9 +97,12 @@ proc height_of {inst} {
 # Macro corners stay on the site grid in x. In y every macro edge lies a
 # multiple of 0.048 um from a core edge, which keeps the M4 pins on track.
 set site_width [to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
-proc place_at {inst x y orient} {
+proc place_at {inst x y orient {snap 1}} {
   global margin site_width
-  set x [expr {$margin + ceil($x / $site_width - 1e-6) * $site_width}]
+  if {$snap} {
+    set x [expr {ceil($x / $site_width - 1e-6) * $site_width}]
+  }
+  set x [expr {$margin + $x}]
   set y [expr {$margin + $y}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
@@ -118,17 +121,21 @@ set xlat_height [height_of [lindex $banks(xlat) 0]]
 set xlat_group [expr {4 * $xlat_width + 2 * $channel}]
 set xlat_left [expr {$core_width - $::env(EAST_STRIP) - $xlat_group}]
 set xlat_y [expr {$north - $xlat_height}]
+# X1 and X2 abut exactly, since a gap of a fraction of a site between their
+# blockages breaks the spacing rules and leaves grid shapes stranded in it
 set x $xlat_left
+set snap 1
 foreach inst $banks(xlat) orient {MY R0 MY R0} gap [list $channel 0 $channel 0] {
-  place_at $inst $x $xlat_y $orient
+  place_at $inst $x $xlat_y $orient $snap
   set x [expr {[to_microns [[$inst getBBox] xMax]] - $margin + $gap}]
+  set snap [expr {$gap > 0}]
 }
 
 # code macro back to back with X0, pins west towards the value macro
 set code_ram [lindex $code_ram 0]
 set xlat_start [expr {[to_microns [[[lindex $banks(xlat) 0] getBBox] xMin]] - $margin}]
-set code_x [expr {floor(($xlat_start - [width_of $code_ram]) / $site_width + 1e-6) * $site_width}]
-place_at $code_ram $code_x [expr {$north - [height_of $code_ram]}] R0
+set code_x [expr {$xlat_start - [width_of $code_ram]}]
+place_at $code_ram $code_x [expr {$north - [height_of $code_ram]}] R0 0
 if {$code_x - [width_of $value_ram] < 14.0} {
   error "floorplan: no room for the table logic between the value and code macros"
 }
@@ -140,8 +147,12 @@ set bitmap_height [height_of [lindex $banks(bitmap) 0]]
 set bitmap_group [expr {2 * $bitmap_width + $channel}]
 set bitmap_left [expr {$xlat_left + ($xlat_group - $bitmap_group) / 2.0}]
 set bitmap_right [expr {$bitmap_left + $bitmap_width + $channel}]
+# the upper bank of each stack stands one halo above the lower one, because
+# its lowest read-data pin lies 0.024 um from its bottom edge and its wire
+# would otherwise break spacing to the lower bank's blockage
+set upper_y [expr {$bitmap_height + $::env(MACRO_HALO)}]
 foreach inst $banks(bitmap) x [list $bitmap_left $bitmap_left $bitmap_right $bitmap_right] \
-    y [list $bitmap_height 0 $bitmap_height 0] orient {MY MY R0 R0} {
+    y [list $upper_y 0 $upper_y 0] orient {MY MY R0 R0} {
   place_at $inst $x $y $orient
 }
 

@@ -70,8 +70,11 @@ foreach bterm [$block getBTerms] {
   if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
     continue
   }
+  # bracket-free names, because a bus bit's brackets in an instance name do
+  # not survive the parasitics round trip in sign-off
+  set name [string map {[ _ ] {}} [$bterm getName]]
   insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) \
-    -buffer_name [$bterm getName]_port -net_name [$bterm getName]_buffered
+    -buffer_name ${name}_port -net_name ${name}_buffered
 }
 
 # Repair buffers no net that case analysis holds constant, so the scan
