@@ -308,9 +308,11 @@ counts in ENTRIES. After the build part the block finishes the inserts, and
 rebuilds the table under a new key if one overflowed, before phase 3 begins.
 STATUS[7:4] gives the number of rebuilds of the current load, at most 8. If
 the eighth rebuild also overflows, the load fails and STATUS[3] is set. The
-bitmap and probe-entry parts of a failed load are drained. Their entries and
-words end their part with ``tlast`` as usual, but are not written, and each
-counts in DROPPED without setting an ERRORS bit.
+rest of a failed load is drained. Build-side entries that arrive after the
+failure are not inserted but still count in ENTRIES, so that ENTRIES does not
+depend on when the last rebuild ended. The bitmap words and probe-side
+entries of a failed load end their part with ``tlast`` as usual, but are not
+written, and each counts in DROPPED without setting an ERRORS bit.
 
 Each bitmap word is written at its build-side index. A build-side index with
 no bitmap word in the load has a bitmap of zero.
@@ -506,7 +508,8 @@ Register map
      - ENTRIES
      - RO
      - 0x0000
-     - Build-side entries accepted in the current load, modulo 65,536
+     - Build-side entries of the current load with a good build code,
+       modulo 65,536
    * - 0x14 to 0x17
      - ACTIVE_KEY0 to ACTIVE_KEY3
      - RO

@@ -161,6 +161,7 @@ module build_in (
   logic       code_ok;
   logic       use_entry;
   logic       entry_used;
+  logic       entry_counted;
   logic       drop;
   logic [5:0] error_flags;
 
@@ -225,7 +226,7 @@ module build_in (
               entry_used = pop;
             end else begin
               pop = 1'b1;
-              drop = 1'b1;
+              drop = !(load_failed && code_ok && state == BUILD);
               error_flags[2] = !load_failed && !code_ok && state != PROBE;
               error_flags[3] = !load_failed && !code_ok && state == PROBE;
             end
@@ -251,6 +252,11 @@ module build_in (
   assign feed_value = head_data[63:0];
   assign feed_tag = {state == PROBE ? TAG_LOOKUP : TAG_INSERT, head_code};
   assign stage_valid = entry_used && state == BUILD;
+
+  // every good build-side entry of the part counts, also one drained after
+  // the load has failed, so that the count does not depend on when the
+  // last rebuild ends
+  assign entry_counted = pop && state == BUILD && head_kind == BEAT_BUILD && code_ok;
   assign stage_index = head_code[8:0];
 
   // sequence
@@ -414,7 +420,7 @@ module build_in (
       end
       if (load_start) begin
         entries <= '0;
-      end else if (stage_valid) begin
+      end else if (entry_counted) begin
         entries <= entries + 16'd1;
       end
     end
