@@ -51,6 +51,12 @@ signoff:
 signoff-run: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
+# picture of the routed block for the README
+$(LAYOUT)/final.png: $(FINAL_DEF) flow/picture.tcl
+	PLACED_DEF=$(FINAL_DEF) PLACED_IMAGE=$@ PICTURE_LAYERS="M6 M7" PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT)/final_picture.log 2>&1
+	test -s $@
+
 check-scan-shift-final: $(FINAL_NETLIST)
 	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 

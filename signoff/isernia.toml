@@ -28,6 +28,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["s_build_tdata[80]", "s_build_tdata[81]", "s_build_tdata[82]", "s_build_tdata[83]",
+         "s_build_tdata[84]", "s_build_tdata[85]", "s_build_tdata[86]", "s_build_tdata[87]",
+         "s_build_tdata[88]", "s_build_tdata[89]", "s_build_tdata[90]", "s_build_tdata[91]",
+         "s_build_tdata[92]", "s_build_tdata[93]", "s_build_tdata[94]", "s_build_tdata[95]",
+         "s_build_tdata[96]", "s_build_tdata[97]", "s_build_tdata[98]", "s_build_tdata[99]",
+         "s_build_tdata[100]", "s_build_tdata[101]", "s_build_tdata[102]", "s_build_tdata[103]",
+         "s_build_tdata[104]", "s_build_tdata[105]", "s_build_tdata[106]", "s_build_tdata[107]",
+         "s_build_tdata[108]", "s_build_tdata[109]", "s_build_tdata[110]", "s_build_tdata[111]",
+         "s_build_tdata[112]", "s_build_tdata[113]", "s_build_tdata[114]", "s_build_tdata[115]",
+         "s_build_tdata[116]", "s_build_tdata[117]", "s_build_tdata[118]", "s_build_tdata[119]",
+         "s_build_tdata[120]", "s_build_tdata[121]", "s_build_tdata[122]", "s_build_tdata[123]",
+         "s_build_tdata[124]", "s_build_tdata[125]", "s_build_tdata[126]", "s_build_tdata[127]"]
+reason = "no beat kind has a field above bit 79 of the build stream; the bits are ignored"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/isernia_func.sdc"]
