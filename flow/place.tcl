@@ -77,6 +77,16 @@ foreach bterm [$block getBTerms] {
     -buffer_name ${name}_port -net_name ${name}_buffered
 }
 
+# the asynchronous reset inputs are timed only by a maximum delay, so later
+# repair sees no reason for their buffers and removes them
+foreach name {rst_n ring_rst_n} {
+  set buffer [$block findInst ${name}_port]
+  if {$buffer eq "NULL" || $buffer eq ""} {
+    error "place: no port buffer on $name"
+  }
+  $buffer setDoNotTouch 1
+}
+
 # Repair buffers no net that case analysis holds constant, so the scan
 # enable is freed while it runs, which gives scan_en its buffer tree.
 estimate_parasitics -placement

@@ -44,6 +44,37 @@ names = ["s_build_tdata[80]", "s_build_tdata[81]", "s_build_tdata[82]", "s_build
          "s_build_tdata[124]", "s_build_tdata[125]", "s_build_tdata[126]", "s_build_tdata[127]"]
 reason = "no beat kind has a field above bit 79 of the build stream; the bits are ignored"
 
+# scan shift: the stream ports are held still by the tester, and test_mode
+# bypasses the reset synchronizers
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["s_build_tdata", "s_build_tuser", "s_build_tlast", "s_build_tvalid",
+        "s_probe_tdata", "s_probe_tkeep", "s_probe_tlast", "s_probe_tvalid",
+        "m_result_tready", "rst_n", "ring_rst_n"]
+reason = "in scan shift the tester holds the stream ports and the resets still"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.req", "u_ring.ack"]
+reason = "four-phase handshake between the ring and core clocks"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.down_key", "u_ring.down_partition", "u_ring.down_clear"]
+reason = "configuration payload, loaded one ring cycle before req rises and held until ack has fallen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.up_status"]
+reason = "status copy, loaded in the core as ack rises and held until the ring has taken it"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "ring_rst_n"]
+reason = "asynchronous reset pins, each synchronized into its own domain"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/isernia_func.sdc"]
