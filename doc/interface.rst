@@ -627,8 +627,9 @@ Core reset alone
   beats are accepted once the configuration has reached the core, and are
   dropped until the first start command.
 * The ring domain keeps running. Frames are forwarded and answered, and a
-  register written during the core reset reaches the core with the first
-  round after it.
+  register written during the core reset reaches the core with the second
+  round after the reset, because the core closes the first round without
+  taking the key and partition.
 
 A probe batch cut by a core reset must be finished by the sender, up to its
 ``tlast``, before the start command of the next load is sent, and the next

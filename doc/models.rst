@@ -164,6 +164,16 @@ cycle timing of every unit, the error registers and counters, and beats of the
 wrong kind from the sender, which are dropped by a rule that the reference
 model checks.
 
+The model's core copies the payload in every round, and its ring reset takes
+effect at once. It therefore misses a fault that the top-level bench found:
+with both resets overlapping, the core could leave its reset while the ring
+side still held the request of a round loaded before the ring reset, and
+take the key written just before the resets. The ring node now discards the
+key and partition of the first round after a core reset. The model does not
+hold this rule, so its property that every closed round leaves a copy in the
+core is stronger than the design, and the fix is covered by the bench's
+``resets`` run and the ring node's unit bench, not by the model.
+
 Probe-window model
 ------------------
 

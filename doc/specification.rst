@@ -107,8 +107,11 @@ bit behind a closed gate cannot survive a core reset.
 The two domains exchange data only through a four-phase handshake in
 ``ring_node``, whose two sides both reset to idle. Each round copies the whole
 configuration (key, partition and clear request) into core registers and the
-whole status into a ring-domain copy. Each crossing has a maximum-delay bound
-and no hold check.
+whole status into a ring-domain copy. The first round after a core reset
+copies only the clear request and the status, because its payload can
+predate a ring reset that has not yet reached the ring side. The key and
+partition are taken from the second round on. Each crossing has a
+maximum-delay bound and no hold check.
 
 Load and probe sequence
 -----------------------

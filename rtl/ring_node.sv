@@ -226,6 +226,8 @@ module ring_node (
   // core side of the handshake
   logic req_sync;
   logic capture;
+  logic first_round;
+  logic take_config;
   logic hold_status;
   logic config_clk;
   logic status_clk;
@@ -238,25 +240,33 @@ module ring_node (
   );
 
   assign capture     = req_sync && !ack;
+  assign take_config = capture && !first_round;
   assign hold_status = capture && !rst;
 
+  // the first round after a core reset is closed without taking its key and
+  // partition, because its payload may predate a ring reset whose pin fell
+  // before rst_n rose but which has not yet reached the ring side. Its clear
+  // is still taken, as the counters that it clears are zero at that point.
   always_ff @(posedge clk) begin
     if (rst) begin
-      ack       <= 1'b0;
-      cfg_valid <= 1'b0;
-      cfg_clear <= 1'b0;
+      ack         <= 1'b0;
+      first_round <= 1'b1;
+      cfg_valid   <= 1'b0;
+      cfg_clear   <= 1'b0;
     end else begin
       ack       <= req_sync;
       cfg_clear <= capture && down_clear;
-      if (ack && !req_sync)
-        cfg_valid <= 1'b1;
+      if (ack && !req_sync) begin
+        first_round <= 1'b0;
+        cfg_valid   <= !first_round;
+      end
     end
   end
 
   clock_gate u_config_gate (
     .clk         (clk),
     .rst         (rst),
-    .enable      (capture),
+    .enable      (take_config),
     .test_enable (scan_en),
     .gclk        (config_clk)
   );

@@ -4,7 +4,7 @@ module isernia_tb;
   timeprecision 1ps;
 
   // minimum reset lengths
-  localparam int CORE_RESET_CYCLES = 16;
+  localparam int CORE_RESET_CYCLES = 43;
   localparam int RING_RESET_CYCLES = 4;
 
   localparam int SYNC_STAGES = 2;

@@ -163,6 +163,8 @@ module ring_node_tb;
   // core-side configuration: never zero, never torn, valid only after a round
   int clear_pulses [0:NODES-1];
   logic rst_seen = 1'b0;
+  bit reset_config_only = 1'b0;
+  string reset_case;
 
   always @(posedge clk)
     rst_seen <= rst;
@@ -185,6 +187,11 @@ module ring_node_tb;
         fail($sformatf("node %0d cfg_key %h partition %0d was never programmed", n, cfg_key[n], cfg_partition[n]));
       if (rst && rst_seen && cfg_valid[n])
         fail($sformatf("node %0d cfg_valid high in reset", n));
+      if (reset_config_only && !rst && cfg_valid[n] && (cfg_key[n] != KEY_RESET || cfg_partition[n] != 0)) begin
+        fail($sformatf("node %0d took key %h partition %0d from before both resets (%s)", n, cfg_key[n],
+                       cfg_partition[n], reset_case));
+        reset_config_only = 1'b0;
+      end
       if (cfg_clear[n])
         clear_pulses[n]++;
     end
@@ -436,6 +443,7 @@ module ring_node_tb;
 
   // start-up
   realtime valid_after_reset;
+  real stale_lags [] = '{0.0, 12.0, 24.0, 31.0, 38.0};
 
   initial begin
     for (int n = 0; n < NODES; n++)
@@ -587,6 +595,44 @@ module ring_node_tb;
       model_reset();
       settle("after both resets");
       program_all("both resets, reprogrammed");
+    end
+
+    // both resets a few ring cycles after a key commit, the ring pin falling
+    // up to 38 ns after the core pin, so that the core can leave its reset
+    // before the ring side enters its own with a round of the new key in flight
+    $display("%.1f ns: both resets after a key write", $realtime);
+    foreach (stale_lags[lag]) begin
+      for (int delay = 0; delay < 12; delay++) begin
+        logic [63:0] key;
+        key = random_key();
+        for (int i = 0; i < 3; i++)
+          ring_write(0, 10'(i), key[16*i +: 16]);
+        fork
+          drive_frame(1'b1, 0, 10'h003, key[63:48]);
+        join_none
+        model_write(0, 10'h003, key[63:48]);
+        @(posedge ring_clk iff (g_node[0].u_node.register_write && g_node[0].u_node.frame_address == 10'h003));
+        repeat (delay) @(posedge ring_clk);
+        #(1.0 + $urandom_range(8000) / 1000.0);
+        reset_case = $sformatf("%0d ring cycles after the commit, ring pin %.0f ns later", delay, stale_lags[lag]);
+        fork
+          pulse_reset(rst_n);
+          begin
+            #(stale_lags[lag]);
+            pulse_reset(ring_rst_n);
+          end
+          begin
+            @(posedge rst);
+            reset_config_only = 1'b1;
+          end
+        join
+        @(negedge ring_rst);
+        model_reset();
+        settle("both resets after a key write");
+        repeat (20) @(posedge ring_clk);
+        reset_config_only = 1'b0;
+        program_all("both resets after a key write, reprogrammed");
+      end
     end
 
     // a core reset shorter than its minimum lets the status copy change
