@@ -236,12 +236,19 @@ module bucket_table (
 
   // read-modify-write of the new way. the merge sits in the cycle between the
   // read and the write of the row, so the next read of any row comes after
-  // the write and needs no forwarding
+  // the write and needs no forwarding. the way is decoded onto fixed slices
+  // because a part-select at a variable offset elaborates to a shift by a
+  // negative amount, which Verilator reads as zero in a netlist written by
+  // Yosys, and the new way is then lost
   always_comb begin
     value_wd = value_rd;
     code_wd = code_rd;
-    value_wd[64*write_way +: 64] = write_value;
-    code_wd[16*write_way +: 16] = write_code;
+    for (int way = 0; way < WAYS; way++) begin
+      if (write_way == way[1:0]) begin
+        value_wd[64*way +: 64] = write_value;
+        code_wd[16*way +: 16] = write_code;
+      end
+    end
   end
 
   assign busy = fill_insert || fill_lookup || write_valid || first_valid || second_valid || result_valid;
