@@ -80,8 +80,9 @@ foreach bterm [$block getBTerms] {
 # the asynchronous reset inputs are timed only by a maximum delay, so later
 # repair sees no reason for their buffers and removes them
 foreach name {rst_n ring_rst_n} {
-  set buffer [$block findInst ${name}_port]
-  if {$buffer eq "NULL" || $buffer eq ""} {
+  set iterms [[[$block findBTerm $name] getNet] getITerms]
+  set buffer [[lindex $iterms 0] getInst]
+  if {[llength $iterms] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
     error "place: no port buffer on $name"
   }
   $buffer setDoNotTouch 1
