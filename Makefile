@@ -30,7 +30,7 @@ include scripts/checks.mk
 
 # sign-off runs; each partial run gets its own folder, since a run empties it
 SIGNOFF_CONFIG := signoff/isernia.toml
-CI_CHECKS      := lock,design,bench
+CI_CHECKS      := lock,design,bench,mutants,coverage
 
 .PHONY: test check-function early signoff signoff-run check-scan-shift-final model
 

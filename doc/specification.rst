@@ -449,22 +449,22 @@ and macros over the core.
    * - Item
      - Derivation
      - Value
-   * - Standard cells (estimate)
-     - 50,000 × 0.08 µm²
-     - 4,000 µm²
+   * - Standard cells (first synthesis)
+     - 41,703 cells, mean 0.149 µm²
+     - 6,211 µm²
    * - Macros
      - section Memories
      - 6,344 µm²
    * - Core area at 50%
-     - 2 × (4,000 + 6,344) µm²
-     - 20,688 µm²
-   * - Core at 1.25:1
-     - width = √(1.25 × 20,688)
-     - 161 × 129 µm
+     - 2 × (6,211 + 6,344) µm²
+     - 25,110 µm²
+   * - Core at 1.25:1, snapped to 2.16 µm in height and 2.70 µm in width
+     - width = √(1.25 × 25,110)
+     - 178.20 × 142.56 µm
 
-The first synthesis replaces the estimate with its measured cell area and
-fixes the outline. As a measure of the sensitivity, a mean cell area of
-0.12 µm² would need 176 × 141 µm by the same rule.
+The floorplan script computes the outline from the synthesized netlist in the
+same way, so the outline follows the netlist. With the planning estimate of
+50,000 cells at 0.08 µm² the same rule gave 161 × 129 µm.
 
 .. list-table::
    :header-rows: 1
@@ -500,10 +500,10 @@ fixes the outline. As a measure of the sensitivity, a mean cell area of
      - South edge, centre
 
 Along the north edge the value, code and translation macros take 83.4 µm and
-the two channels 24 µm, which leaves 53.6 µm of the 161 µm for the table logic
-and the east end of the window. The value macro leaves 45 µm below it for the
+the two channels 30.2 µm, which leaves about 43 µm of the 178.2 µm for the table logic
+and the east end of the window. The value macro leaves 58 µm below it for the
 input slices, the ring node and the hasher. Between the translation banks and
-the two rows of bitmap banks there are about 44 µm for the window.
+the two rows of bitmap banks there are about 55 µm for the window.
 
 .. list-table::
    :header-rows: 1
@@ -678,6 +678,31 @@ figures that set ``WINDOW_GROUPS`` are given in doc/models.rst.
 Status
 ------
 
-RTL freeze is not declared yet. The outline, ``WINDOW_GROUPS`` and the
-figures marked as estimates stay open until the first synthesis and
-placement, whose measured values are kept in runs/.
+The RTL is frozen at commit 29ac56d. ``WINDOW_GROUPS`` is 8, set from the
+first synthesis (41,703 cells at 8 groups, 32,840 at 4 and 51,967 at 12),
+because 8 groups give the count nearest the estimate of 50,000 placed cells
+and are the least depth that meets the throughput goals with margin.
+
+The frozen outline, derived from 50% utilization of the synthesized cells
+and the macros at 1.25:1 and snapped to whole rows and sites, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 182.52
+     - 146.88
+     - 26,808.5
+   * - Core
+     - 178.20
+     - 142.56
+     - 25,404.2
+
+The synthesized cells average 0.147 um2 rather than the 0.08 um2 first
+assumed, yet the outline comes close to the planned 176 x 141 um, because
+the cell count is lower than the estimate. Later changes to the RTL are made
+as ECOs on the frozen design.
