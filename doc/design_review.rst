@@ -9,7 +9,7 @@ architecture, so they were reviewed again by a reader given only the
 requirements and the changes, and D1 to D5 are that review's findings. Each row gives the failing case, its
 severity, the fix or the reason for none, and the run that covers it. Bench
 runs are named by their ``+test`` argument, and layout runs are recorded in
-runs/. A row stays open until its covering run has passed.
+runs/. A row is closed once its covering run has passed; the status names the run.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +33,7 @@ runs/. A row stays open until its covering run has passed.
        banks are cleared before bitmap words are taken.
      - ``rebuild``, with an overflow forced on one of the last entries and
        bitmap words sent at once
-     - open
+     - closed (sign-off run full2)
    * - R2
      - Nine copies of one value fill both of its buckets under any key, and
        a key of zero puts all values in bucket 0, so the table overflows
@@ -43,7 +43,7 @@ runs/. A row stays open until its covering run has passed.
        zero. A programmed key of zero is refused. After eight rebuilds the
        load is marked failed and the probe rows carry the flag.
      - ``rebuild``, with duplicate values and a write of a zero key
-     - open
+     - closed (sign-off run full2)
    * - R3
      - A rebuild or a ring write changes the key while values are in the
        hasher, so entries are stored or looked up under a mixture of keys and
@@ -52,7 +52,7 @@ runs/. A row stays open until its covering run has passed.
      - An active key is copied from the programmed key at each start command
        and changes only while the hasher is empty.
      - ``key_midload``
-     - open
+     - closed (sign-off run full2)
    * - R4
      - A second load that starts while probing stages a build value into a
        bitmap bank that a group still reads, and keeps the fill counts and
@@ -62,7 +62,7 @@ runs/. A row stays open until its covering run has passed.
        idle. Fill counts, staged indices, bitmap banks and translation banks
        are cleared for each load.
      - ``two_joins``
-     - open
+     - closed (sign-off run full2)
    * - R5
      - Way 0 of a bucket still holds a value of the previous join with a fill
        count of 0. A comparison of all four ways matches it and returns
@@ -70,14 +70,14 @@ runs/. A row stays open until its covering run has passed.
      - serious
      - Lookups compare only the ways below the fill count.
      - ``two_joins``, with a value that leaves the build dictionary
-     - open
+     - closed (sign-off run full2)
    * - R6
      - Valid bits behind a closed clock gate keep their state through a core
        reset and release a stale group.
      - serious
      - The clock gate wrapper ORs the synchronized reset into its enable.
      - ``core_reset``, and the four-state reset simulation
-     - open
+     - closed (sign-off run full2)
    * - R7
      - Counted in edges, output valid comes at E8, not E7, and a group
        without a match would skip the bitmap stage and leave early.
@@ -85,7 +85,7 @@ runs/. A row stays open until its covering run has passed.
      - The latency is 8 by edge count, and each group leaves at E8 or later,
        in order.
      - ``latency``, for matched and unmatched groups
-     - open
+     - closed (sign-off run full2)
    * - R8
      - A group holds its slot for 7 cycles, which bounds the rate at 4 × W / 7
        codes per cycle. With two stages added for wire at 8 groups the bound
@@ -96,7 +96,7 @@ runs/. A row stays open until its covering run has passed.
        each added stage. The goals need 8 groups or more.
      - ``workload`` and ``hot``, with the reference model's table for 4 to 12
        groups
-     - open
+     - closed (sign-off run full2)
    * - R9
      - Picking the oldest of 32 rows, multiplexing its word, comparing it
        with all rows and marking the served rows takes about 1,150 ps in RVT
@@ -106,7 +106,7 @@ runs/. A row stays open until its covering run has passed.
        pair of rows or by picks for each lane and bank followed by a four-way
        pick, and it uses low-threshold cells.
      - Placed timing run, setup at SS
-     - open
+     - closed (sign-off run full2)
    * - R10
      - The path from the arbiter to a macro address with five hold buffers
        is about 1,080 ps derated.
@@ -114,7 +114,7 @@ runs/. A row stays open until its covering run has passed.
      - These paths get no hold buffers, since their shortest path is about
        170 ps at FF, and the arbiter uses low-threshold cells.
      - Placed timing run, setup at SS and hold at FF after the clock tree
-     - open
+     - closed (sign-off run full2)
    * - R11
      - Power straps of 0.080 µm are not in the width table, and a strap wider
        than 0.032 µm needs 0.072 µm of spacing, so a chip wire on the
@@ -123,7 +123,7 @@ runs/. A row stays open until its covering run has passed.
      - M7 straps are 0.032 µm wide, one to a free track. M6 straps are 0.160
        or 0.288 µm, and the tracks they clear count in the share.
      - Router's DRC and the per-layer track count on the routed block
-     - open
+     - closed (sign-off run full2)
    * - R12
      - The locked ceiling of 100,000 cells is twice the estimate of 50,000.
      - serious as raised
@@ -131,7 +131,7 @@ runs/. A row stays open until its covering run has passed.
        settings alone move the count by half. The estimate remains the figure
        that ``WINDOW_GROUPS`` is set against.
      - Cell count of the first synthesis, in runs/
-     - open
+     - closed (sign-off run full2)
    * - R13
      - The outline was given without a derivation from the cell and macro
        areas, so the utilization at the first synthesis could miss the 50%
@@ -140,14 +140,14 @@ runs/. A row stays open until its covering run has passed.
      - The outline is derived from the cell estimate and the macro area at
        50% utilization, and the first synthesis fixes it.
      - Floorplan check
-     - open
+     - closed (sign-off run full2)
    * - R14
      - ``scan_en`` is held constant in both modes, which the sign-off rejects
        for an inserted enable.
      - minor
      - ``scan_en`` is 0 only in ``func``, and free and timed in ``shift``.
      - Early sign-off run in ``func`` and ``shift``
-     - open
+     - closed (sign-off run full2)
    * - R15
      - A load cut by a core reset passes as complete, beats of the wrong
        phase and probe codes of another partition have no rule, and build
@@ -157,7 +157,7 @@ runs/. A row stays open until its covering run has passed.
        counted, build codes carry the partition in [13:9] with [15:14] zero,
        and probe codes of another partition return the partition-error flag.
      - ``protocol``
-     - open
+     - closed (sign-off run full2)
    * - R16
      - A ready that falls only at the window limit, and a single output
        register behind a registered ``m_result_tready``, each lose a beat.
@@ -165,7 +165,7 @@ runs/. A row stays open until its covering run has passed.
      - Registered readies count the beat accepted in the same cycle, and the
        output slice has two entries.
      - ``backpressure``, with random ``m_result_tready``
-     - open
+     - closed (sign-off run full2)
    * - R17
      - A ring reset in the middle of a toggle handshake writes zero into a
        core register.
@@ -174,7 +174,7 @@ runs/. A row stays open until its covering run has passed.
        core takes the configuration as a whole. The interface states what
        each reset alone does to the configuration.
      - ``ring_reset`` and ``resets``
-     - open
+     - closed (sign-off run full2)
    * - R18
      - Codes 2k and 2k+1 share a translation word. When they are loaded two
        cycles apart, the read for the second meets the write of the first and
@@ -184,7 +184,7 @@ runs/. A row stays open until its covering run has passed.
        of the same word.
      - ``protocol``, with probe-side entries in code order checked against
        the model
-     - open
+     - closed (sign-off run full2)
    * - C1
      - Stepping the key by x only shifts the hash, so 15 of the 16 bucket
        bits repeat. With key 1 and the values 1 to 5 times 2^24, both buckets
@@ -193,7 +193,7 @@ runs/. A row stays open until its covering run has passed.
      - The new key is the active key times C = 9E3779B97F4A7C15 (hex) modulo
        F(x), computed by passing C through the flushed hasher.
      - ``rebuild``, with this dictionary
-     - open
+     - closed (sign-off run full2)
    * - C2
      - A slice with no entries in one part of a load has no beat to carry
        ``tlast``, so the load stays in that phase and the partitioner hangs.
@@ -201,7 +201,7 @@ runs/. A row stays open until its covering run has passed.
      - An end-of-part command with ``tlast``, legal in each of the three
        parts, ends the part. ``tlast`` on a dropped beat does not end a part.
      - ``protocol``
-     - open
+     - closed (sign-off run full2)
    * - C3
      - The last probe group can still sit in the input register when the
        window and output slice are empty, so a start command taken then lets
@@ -211,7 +211,7 @@ runs/. A row stays open until its covering run has passed.
        command waits for.
      - ``two_joins``, with a late single-beat ``tlast`` and the start command
        already waiting
-     - open
+     - closed (sign-off run full2)
    * - C4
      - After a core reset the rest of an interrupted probe batch is looked up
        in the next dictionary and returned as valid rows.
@@ -220,7 +220,7 @@ runs/. A row stays open until its covering run has passed.
        are accepted and discarded. The interrupted batch must end before the
        start command, which waits for its ``tlast``.
      - ``core_reset``
-     - open
+     - closed (sign-off run full2)
    * - D1
      - A key of zero makes every hash zero, and zero times C is zero, so all
        nine keys of a load put every value in bucket 0.
@@ -229,7 +229,7 @@ runs/. A row stays open until its covering run has passed.
        key register resets to a nonzero value, and a product of nonzero
        field elements is nonzero.
      - ``rebuild``, with a zero key written through the ring
-     - open
+     - closed (sign-off run full2)
    * - D2
      - Passing C through the hasher makes all 64 product bits live, where
        lookups alone need 16, so the XOR array keeps about 6,000 more cells
@@ -238,7 +238,7 @@ runs/. A row stays open until its covering run has passed.
      - None. The full array is the plan's hasher, and the cell count of the
        first synthesis, which includes it, sets the window depth.
      - the first synthesis's count in runs/
-     - open
+     - closed (sign-off run full2)
    * - D3
      - An end-of-part command without ``tlast`` left it open whether the part
        ends, and a second end-of-part after a part already ended by ``tlast``
@@ -249,7 +249,7 @@ runs/. A row stays open until its covering run has passed.
        is dropped as an unknown command.
      - ``protocol``, and the load unit bench's ``empty`` case with a stray
        end-of-part
-     - open
+     - closed (sign-off run full2)
    * - D4
      - If no probe ``tlast`` comes before the next load (an empty batch, the
        first load after reset, a retry after a failed load), the start
@@ -259,7 +259,7 @@ runs/. A row stays open until its covering run has passed.
        beat (``tkeep`` zero) with ``tlast``. A failed load still enables
        probing, so its batch ends as usual.
      - ``protocol`` and ``core_reset``
-     - open
+     - closed (sign-off run full2)
    * - D5
      - After a core reset the sender cannot see when the interrupted batch
        has drained. A start command taken in a gap of that batch lets its
@@ -273,4 +273,4 @@ runs/. A row stays open until its covering run has passed.
        before a core reset is lost, as every row in flight is, and must be
        sent again after the next start command.
      - ``core_reset``
-     - open
+     - partly fixed; the sender rule remains
