@@ -38,7 +38,7 @@ test:
 	scripts/run_tests.sh check-function check-reset-x check-reset-x-bad place equiv early \
 		check-floorplan check-scan-shift check-scan-shift-bad check-layout-targets-bad
 
-check-function:
+check-function: $(KIT_FILES)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/function
 
 early: $(BUILD)/layout/placed.def
