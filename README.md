@@ -74,7 +74,8 @@ The test command, which CI runs on every landing:
 
     make test
 
-It runs the sign-off command's lock, design and bench checks, the four-state
+It runs the sign-off command's lock, design, bench, mutant and coverage
+checks, the four-state
 reset check, synthesis, the layout flow through global placement, the
 equivalence proof of the placed netlist against the RTL, the early sign-off
 of the placed design, the floorplan check, the scan-shift check and the
