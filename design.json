@@ -65,7 +65,8 @@
       "+test=protocol",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=resets"
+      "+test=resets",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

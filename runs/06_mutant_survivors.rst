@@ -3,9 +3,12 @@ Surviving mutants
 
 The mutant check of the recorded sign-off run caught 28 of 30 mutants over
 all modules and 15 of 20 in control logic, above the bars of 85% and 70%.
-Seven survived. Each is listed with what would catch it at the ports, or why
-nothing can. A survivor is answered by a better test, never by a change to
-the design.
+Seven survived. A twelfth bench run (``test_mode``) and a check at the end
+of the ``latency`` run were then added, and a run of the function checks
+with that bench (folder ``build/signoff/func_new``: bench 16 of 16, coverage
+and mutants passed) caught 29 of 30 and 16 of 20. Gate-level simulation was
+not repeated with the twelfth run. A survivor is answered by a better test,
+never by a change to the design.
 
 .. list-table::
    :header-rows: 1
@@ -14,23 +17,24 @@ the design.
      - Status
    * - ``rtl/reset_sync.sv:18``, ``!rst_n`` stuck at 1 in the test-mode
        bypass
-     - Open. The bench never sets ``test_mode``. A twelfth run that loads and
-       probes with ``test_mode`` at 1 and ``scan_en`` at 0 would catch it.
+     - Caught by the new ``test_mode`` run, which loads and probes with
+       ``test_mode`` at 1 and checks that the core follows ``rst_n`` at once.
    * - ``rtl/translate_load.sv:161``, ``port_ce[0]`` stuck at 0 in the load
        side's busy flag
-     - Open. It can only show when a translation write to bank 0 is still in
-       flight as probing is enabled; a probe of the last-written bank-0 codes
-       at the first ready cycle would catch it.
+     - Survives the new earliest-probe check. Reasoned, not proved: the bank
+       takes the last write at the edge at which the mutant enables probing,
+       so only ``s_probe_tready`` rises a cycle earlier, which the
+       specification does not fix.
    * - ``rtl/rebuild.sv:125``, ``rekey_done`` stuck at 1
-     - Open. The rebuild's reinsertion must use the new key; a rebuild whose
-       reinserted values are probed at once may show it.
+     - Reasoned, not proved: ``scan_index`` is read only in the scan state
+       and is zero on entry to it either way, so no output changes.
    * - ``rtl/probe_window.sv:214``, the load-id write condition stuck at 1
      - Open, reasoned but not proved to be unobservable: the load id changes only while
        the window is empty, so rewriting a group's copy every cycle gives the
        same rows.
    * - ``rtl/bucket_table.sv:254``, a term of the busy flag stuck at 0
-     - Open. It shortens the wait before the bitmap clear by a cycle, which
-       the ports show only if the last insert is still in its write cycle.
+     - Caught by the check added to the ``latency`` run, which sends the last
+       probe-side entry alone and probes it at the first ready cycle.
    * - ``rtl/ring_node.sv:242``, ``capture`` stuck at 1
      - Open, reasoned but not proved to be unobservable without
        metastability: the payload is
@@ -41,5 +45,5 @@ the design.
        opens outside reset, which costs power, and the mutant check found
        no port where it shows.
 
-The open rows are tests to add to the bench; they are not misses of the
-sign-off, whose bars the run met.
+The five that remain are above the bars, and none is a miss of the
+sign-off.

@@ -688,7 +688,7 @@ module isernia_tb;
     bit reset_now;
     bit ignore;
     cycle = cycle + 1;
-    reset_now = !core_sync[SYNC_STAGES-1];
+    reset_now = test_mode ? !rst_n : !core_sync[SYNC_STAGES-1];
     ignore = !rst_n || reset_now;
     if (!rst_n && core_pin_previous)
       model_core_reset();
@@ -764,7 +764,7 @@ module isernia_tb;
     bit reset_now;
     bit ignore;
     ring_cycle = ring_cycle + 1;
-    reset_now = !ring_sync[SYNC_STAGES-1];
+    reset_now = test_mode ? !ring_rst_n : !ring_sync[SYNC_STAGES-1];
     ignore = !ring_rst_n || reset_now;
     if (!ring_rst_n && ring_pin_previous)
       model_ring_reset();
@@ -1196,6 +1196,28 @@ module isernia_tb;
       push_end_of_part(KIND_PROBE);
   endfunction
 
+  // matching bank 0 entries at the end of the part, each in a word of its own
+  function automatic void plan_bank_zero_tail(int count);
+    bit word_used [256];
+    int word;
+    int local_address;
+    foreach (word_used[w])
+      word_used[w] = 1'b0;
+    foreach (plan_probe_locals[i])
+      if (plan_probe_locals[i][2:1] == 2'd0)
+        word_used[plan_probe_locals[i] >> 3] = 1'b1;
+    for (int i = 0; i < count; i++) begin
+      do
+        word = int'($urandom % 256);
+      while (word_used[word]);
+      word_used[word] = 1'b1;
+      local_address = (word << 3) | int'($urandom % 2);
+      plan_probe_locals.push_back(local_address);
+      plan_probe_values.push_back(plan_values[i]);
+      plan_match_locals.push_back(local_address);
+    end
+  endfunction
+
   function automatic void plan_random(int build_count, int probe_count, int match_count);
     plan_clear();
     plan_build_random(build_count);
@@ -1478,6 +1500,7 @@ module isernia_tb;
     int worst;
     logic [15:0] codes [4];
     logic [15:0] code;
+    build_beat_t held_beat;
     worst = 0;
     configure(5'(1 + $urandom % 31), random_key());
     queue_random_load(256, 1024, 256);
@@ -1505,6 +1528,26 @@ module isernia_tb;
 
     // burst after the groups
     queue_batch(64, 5, 1'b1);
+    wait_results();
+    check_registers();
+
+    // The last entry is held back until the one before it has left the table, and its code is
+    // probed as soon as s_probe_tready rises, so that probing must wait for its own write.
+    plan_clear();
+    plan_build_random(64);
+    plan_probe_random(96, 32);
+    plan_bank_zero_tail(4);
+    queue_plan_load();
+    held_beat = build_queue.pop_back();
+    wait_started();
+    for (int lane = 0; lane < 4; lane++)
+      codes[lane] = probe_code(plan_probe_locals[plan_probe_locals.size() - 4 + lane]);
+    push_probe(codes[0], codes[1], codes[2], codes[3], 4'b1111, 1'b1);
+    wait_build_sent();
+    wait_cycles(12);
+    build_queue.push_back(held_beat);
+    wait_results();
+    queue_planned_codes(1'b1);
     wait_results();
     check_registers();
   endtask
@@ -2280,6 +2323,54 @@ module isernia_tb;
     recover_and_check(slice_partition, key, 1'b1);
   endtask
 
+  // reset synchronizers bypassed
+  task automatic test_reset_bypass();
+    logic [4:0]  slice_partition;
+    logic [63:0] key;
+
+    slice_partition = 5'(1 + $urandom % 31);
+    key = random_key();
+    configure(slice_partition, key);
+    queue_random_load(40, 120, 40);
+    wait_started();
+    wait_loaded();
+    wait_cycles(4);
+    if (s_build_tready !== 1'b1 || s_probe_tready !== 1'b1)
+      fail("readies not both high while probing with the probe side idle");
+    @(negedge clk);
+    test_mode = 1'b1;
+    expect_register(REG_PARTITION, 16'(slice_partition), "PARTITION in test mode");
+
+    // core reset takes effect at the next edge
+    @(posedge clk);
+    #(core_offset());
+    rst_n = 1'b0;
+    @(posedge clk);
+    #(period_ns / 4.0);
+    if (s_build_tready !== 1'b0 || s_probe_tready !== 1'b0)
+      fail($sformatf("test mode: s_build_tready %b s_probe_tready %b one edge after rst_n fell, expected 0",
+                     s_build_tready, s_probe_tready));
+    repeat (CORE_RESET_CYCLES) @(posedge clk);
+    #(core_offset());
+    rst_n = 1'b1;
+
+    // load and probe as in mission mode
+    queue_batch(3, 0, 1'b1);
+    wait_results();
+    queue_random_load(40, 120, 40);
+    wait_started();
+    probe_planned_and_check(8);
+    check_registers();
+
+    // both resets in mission mode
+    @(negedge clk);
+    test_mode = 1'b0;
+    reset_all();
+    expect_register(REG_PARTITION, 16'h0000, "PARTITION after both resets");
+    check_registers();
+    recover_and_check(slice_partition, key, 1'b1);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2301,6 +2392,7 @@ module isernia_tb;
       "protocol": test_protocol();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
+      "test_mode": test_reset_bypass();
       "resets": begin
         watchdog_ns = 800000.0;
         test_resets();

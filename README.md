@@ -36,7 +36,7 @@ command's own timing of the flat block is the flat timing.
 | Static IR drop | at most 3% per rail | 0.89% (estimate: typical-only macro views) |
 | Router and DRC violations | none | 0 and 0 |
 | Line and branch coverage | at least 90% | 99.3% and 98.3% |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30, 15 of 20 |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30, 15 of 20 (29 and 16 with the twelfth run, runs/06_mutant_survivors.rst) |
 
 ## Status
 
@@ -64,9 +64,10 @@ Open and known weak points:
 - Hold margin is about 10 ps at the fast corner.
 - Metastability is not simulated; the crossings rest on their structure and
   a bounded delay. The scan-shift crossings are taken on their written reason.
-- Seven mutants survived the recorded run, within the bars.
-  runs/06_mutant_survivors.rst lists each with the test that now catches it
-  or the reason that none can.
+- Seven mutants survived the recorded run, within the bars; a twelfth bench
+  run caught two more. runs/06_mutant_survivors.rst gives the reason for
+  each of the five left. Gate-level simulation was not repeated with the
+  twelfth run.
 
 ## Building
 
