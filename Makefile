@@ -3,9 +3,28 @@
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
-BUILD       ?= build
 THREADS     ?= 8
-RTL         := $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))')
+
+# levels: the released block isernia at 1.06 GHz and its speed grade
+# isernia_1200 at 1.20 GHz, built from the same RTL and scripts; each has its
+# own design file, which holds its clock period, its constraint entries, its
+# sign-off configuration and its build folder
+LEVEL ?= isernia
+ifeq ($(LEVEL),isernia)
+DESIGN_FILE := design.json
+BUILD       ?= build
+else ifeq ($(LEVEL),isernia_1200)
+DESIGN_FILE := designs/isernia_1200.json
+BUILD       ?= build/isernia_1200
+else
+$(error LEVEL must be isernia or isernia_1200, not $(LEVEL))
+endif
+FUNC_SDC  := constraints/$(LEVEL)_func.sdc
+SHIFT_SDC := constraints/$(LEVEL)_shift.sdc
+# the level's constraint files, which the stages' stamps follow
+CONSTRAINT_FILES := $(sort $(FUNC_SDC) $(SHIFT_SDC) $(foreach part,func shift common scan period,constraints/isernia_$(part).sdc))
+RTL       := $(shell python3 -c 'import json;print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+export LEVEL
 STAMP       := scripts/stamp.sh
 
 .PHONY: all help
@@ -15,6 +34,7 @@ help:
 	@echo "make test      the checks that CI runs"
 	@echo "make place     synthesis, floorplan, grid and global placement"
 	@echo "make signoff   the whole flow to GDS and the sign-off run"
+	@echo "                LEVEL=isernia_1200 selects the speed grade, built in build/isernia_1200"
 	@echo "make model     the protocol models (not part of CI)"
 
 # content stamps: a stage reruns when the content of its inputs changes
@@ -30,7 +50,7 @@ include tools/sim.mk
 include scripts/checks.mk
 
 # sign-off runs; each partial run gets its own folder, since a run empties it
-SIGNOFF_CONFIG := signoff/isernia.toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 # extra options of the whole run, for example --record or --release
 SIGNOFF_ARGS   ?=
 CI_CHECKS      := lock,design,bench,mutants,coverage
@@ -38,8 +58,20 @@ CI_CHECKS      := lock,design,bench,mutants,coverage
 .PHONY: test check-function early signoff signoff-run check-scan-shift-final model
 
 test:
-	scripts/run_tests.sh check-function check-reset-x check-reset-x-bad place equiv early \
-		check-floorplan check-scan-shift check-scan-shift-bad check-layout-targets-bad
+	LOG_DIR=$(BUILD)/logs scripts/run_tests.sh check-function check-reset-x check-reset-x-bad place equiv early \
+		check-floorplan check-scan-shift check-scan-shift-bad check-layout-targets-bad grade-function grade-early
+
+# The speed grade shares the RTL and the bench, so CI runs its bench at the
+# grade's period and its early check on its synthesized netlist.
+.PHONY: grade-function grade-early early-synth
+grade-function:
+	$(MAKE) --no-print-directory LEVEL=isernia_1200 check-function CI_CHECKS=lock,design,bench
+
+grade-early:
+	$(MAKE) --no-print-directory LEVEL=isernia_1200 early-synth
+
+early-synth: $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(BUILD)/signoff/early
 
 check-function: $(KIT_FILES)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/function
@@ -49,7 +81,7 @@ early: $(BUILD)/layout/placed.def
 
 # the whole flow to GDS, the sign-off run and the project's own checks
 signoff:
-	scripts/run_tests.sh signoff-run check-reset-x check-scan-shift-final check-layout-targets hold-wire-share views model-compare pictures
+	LOG_DIR=$(BUILD)/logs scripts/run_tests.sh signoff-run check-reset-x check-scan-shift-final check-layout-targets hold-wire-share views model-compare pictures
 
 signoff-run: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)

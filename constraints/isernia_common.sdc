@@ -68,7 +68,7 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # period, so that a synchronizer's first stage or a held payload register
 # sees its input settle within a cycle of the faster clock. Hold does not
 # apply, because the handshake keeps the data still while it is sampled.
-set crossing_bound 943
+set crossing_bound $core_period
 
 # The ring side raises req one ring_clk cycle after loading the payload, and
 # the core synchronizes req in two stages.

@@ -1,7 +1,9 @@
 # mission mode, times in ps and loads in fF
 
+source [file join [file dirname [info script]] isernia_period.sdc]
+
 # clocks
-create_clock -name clk -period 943 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 # Mission mode holds scan off, so that the scan multiplexers and the clock
@@ -11,7 +13,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 # In mission mode each reset meets only the first stage of its synchronizer,
 # which is bound like a crossing.
-set reset_bound 943
+set reset_bound $core_period
 
 source [file join [file dirname [info script]] isernia_common.sdc]
 

@@ -1,5 +1,7 @@
 # scan shift at 100 MHz on both clocks, times in ps and loads in fF
 
+source [file join [file dirname [info script]] isernia_period.sdc]
+
 # clocks
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]

@@ -14,7 +14,7 @@ FINAL_GDS     := $(LAYOUT)/final.gds
 # Every stage times each mode at the slow and the fast corner, the latter
 # with the same cells and macros.
 FAST_LIBS := $(subst _SS_nldm_,_FF_nldm_,$(SLOW_LIBS))
-MODE_SDCS := func $(FLOW_SDC) shift constraints/isernia_shift.sdc
+MODE_SDCS := func $(FUNC_SDC) shift $(SHIFT_SDC)
 
 # clock tree
 CTS_WIRE_LAYER       := M5
@@ -62,14 +62,14 @@ finish: $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST)
 gds: $(FINAL_GDS)
 
 # clock tree, and repair of each mode at both corners
-STAMP_FILES_cts = flow/cts.tcl flow/backend.mk flow/settings.mk $(wildcard constraints/*.sdc) \
+STAMP_FILES_cts = flow/cts.tcl flow/backend.mk flow/settings.mk $(CONSTRAINT_FILES) \
 	$(PLACE_DB) $(KIT_RC) $(KIT_ROUTE) $(FAST_LIBS)
 $(BUILD)/stamps/cts.sha: $(PLACE_DB)
 $(CTS_DB): $(BUILD)/stamps/cts.sha
 	time $(call stage_run,$(CTS_LIMIT)) flow/cts.tcl 2>&1 | tee $(LAYOUT)/5_cts.log || { rm -f $@; exit 1; }
 
 # global route, antenna repair and detailed route
-STAMP_FILES_route = flow/route.tcl flow/backend.mk flow/settings.mk $(wildcard constraints/*.sdc) \
+STAMP_FILES_route = flow/route.tcl flow/backend.mk flow/settings.mk $(CONSTRAINT_FILES) \
 	$(CTS_DB) $(KIT_RC) $(KIT_ROUTE)
 $(BUILD)/stamps/route.sha: $(CTS_DB)
 $(ROUTE_DB) $(ROUTE_SPEF) &: $(BUILD)/stamps/route.sha
@@ -77,7 +77,7 @@ $(ROUTE_DB) $(ROUTE_SPEF) &: $(BUILD)/stamps/route.sha
 		|| { rm -f $(ROUTE_DB) $(ROUTE_SPEF); exit 1; }
 
 # repair of what extraction shows on the routed block
-STAMP_FILES_eco = flow/eco.tcl flow/backend.mk flow/settings.mk $(wildcard constraints/*.sdc) \
+STAMP_FILES_eco = flow/eco.tcl flow/backend.mk flow/settings.mk $(CONSTRAINT_FILES) \
 	$(ROUTE_DB) $(ROUTE_SPEF) $(KIT_RC) $(KIT_ROUTE) $(KIT_RCX)
 $(BUILD)/stamps/eco.sha: $(ROUTE_DB)
 $(ECO_DB) $(ECO_SPEF) &: $(BUILD)/stamps/eco.sha
@@ -85,7 +85,7 @@ $(ECO_DB) $(ECO_SPEF) &: $(BUILD)/stamps/eco.sha
 		|| { rm -f $(ECO_DB) $(ECO_SPEF); exit 1; }
 
 # fill, final database, DEF and netlist
-STAMP_FILES_finish = flow/finish.tcl flow/backend.mk flow/settings.mk $(wildcard constraints/*.sdc) \
+STAMP_FILES_finish = flow/finish.tcl flow/backend.mk flow/settings.mk $(CONSTRAINT_FILES) \
 	$(ECO_DB) $(KIT_RC) $(KIT_RCX)
 $(BUILD)/stamps/finish.sha: $(ECO_DB)
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) &: $(BUILD)/stamps/finish.sha

@@ -19,7 +19,7 @@ proc to_microns {units} {
   return [expr {double($units) / $dbu}]
 }
 
-# core size from the netlist
+# core of fixed size, with the utilization of the netlist held to a ceiling
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -31,18 +31,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization $::env(CORE_UTILIZATION)
-set aspect $::env(CORE_ASPECT)
-set step $::env(CORE_STEP)
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set steps [expr {round(sqrt($core_target / $aspect) / $step)}]
-set core_height [expr {$steps * $step}]
-set core_width [expr {$steps * $step * $aspect}]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set core_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, target core %.1f um2" $cell_area $macro_area $core_target]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 puts [format "floorplan: core %.2f x %.2f um, utilization %.2f%%" $core_width $core_height [expr {100.0 * $core_utilization}]]
-if {abs($core_utilization - $utilization) > 0.01} {
-  error "floorplan: utilization [format %.3f $core_utilization] is more than a point from $utilization"
+if {$core_utilization > $::env(CORE_UTILIZATION_MAX)} {
+  error "floorplan: utilization [format %.3f $core_utilization] is above $::env(CORE_UTILIZATION_MAX)"
 }
 
 # die and rows

@@ -11,11 +11,11 @@ PLACE_DB       := $(LAYOUT)/4_place.odb
 PLACED_DEF     := $(LAYOUT)/placed.def
 PLACED_NETLIST := $(LAYOUT)/placed.v
 PLACED_IMAGE   := $(LAYOUT)/placed.png
-FLOW_SDC       := constraints/isernia_func.sdc
+FLOW_SDC       := $(FUNC_SDC)
 
 export THREADS KIT_TECH_LEF KIT_TRACKS KIT_ROUTE KIT_RC SYNTH_NETLIST
 export CELL_LEFS MACRO_LEFS SLOW_LIBS TAP_CELL PORT_BUFFER SITE DONT_USE
-export CORE_UTILIZATION CORE_ASPECT CORE_STEP CORE_MARGIN BANK_CHANNEL EAST_STRIP
+export CORE_WIDTH CORE_HEIGHT CORE_UTILIZATION_MAX CORE_MARGIN BANK_CHANNEL EAST_STRIP
 export MACRO_HALO TAP_DISTANCE RESERVED_PITCH RESERVED_OFFSET SIDE_PIN_LAYER SOUTH_PIN_LAYER
 export SCAN_CHAINS SCAN_RING_CHAIN SCAN_FIRST_STAGES SCAN_BAND SCAN_ENABLE_FANOUT
 export PDN_M5_WIDTH PDN_M5_PITCH PDN_MACRO_M5_PITCH PDN_M6_WIDTH PDN_M6_PITCH PDN_M7_PITCH
@@ -49,7 +49,7 @@ $(GRID_DB): $(BUILD)/stamps/grid.sha
 
 # global placement, scan stitching, repair and detailed placement
 STAMP_FILES_place = flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl flow/settings.mk $(FLOW_SDC) \
-	$(wildcard constraints/*.sdc) $(GRID_DB) $(KIT_ROUTE) $(KIT_RC)
+	$(CONSTRAINT_FILES) $(GRID_DB) $(KIT_ROUTE) $(KIT_RC)
 $(BUILD)/stamps/place.sha: $(GRID_DB)
 $(PLACE_DB) $(PLACED_DEF) $(PLACED_NETLIST) &: $(BUILD)/stamps/place.sha
 	time $(PNR_RUN) flow/place.tcl 2>&1 | tee $(LAYOUT)/4_place.log

@@ -14,12 +14,14 @@ SITE           := asap7sc7p5t
 DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* ICG*
 
 # floorplan
-# The core is sized from the synthesized cell area plus the macros, and snapped
-# to a step of 2.16 um in height (2.70 um in width), which is a whole number of
-# rows, sites and M4 tracks, so that every macro edge lands on the M4 grid.
-CORE_UTILIZATION := 0.50
-CORE_ASPECT      := 1.25
-CORE_STEP        := 2.16
+# The core is fixed for both levels, so that the outline and every pin stay
+# where they are when synthesis moves the cell area. It was sized from the
+# first synthesis at 50% utilization and 1.25:1, in steps of 2.16 um in
+# height and 2.70 um in width, which are whole numbers of rows, sites and M4
+# tracks, so that every macro edge lands on the M4 grid.
+CORE_WIDTH           := 178.20
+CORE_HEIGHT          := 142.56
+CORE_UTILIZATION_MAX := 0.51
 CORE_MARGIN      := 2.16
 BANK_CHANNEL     := 15.12
 EAST_STRIP       := 21.60

@@ -14,37 +14,37 @@ TYPICAL_LIBS := $(subst _SS_nldm_,_TT_nldm_,$(SLOW_LIBS))
 VIEW_CORNERS := slow typical fast
 export TYPICAL_LIBS
 
-VIEW_FILES := $(VIEWS)/isernia.gds $(VIEWS)/isernia.lef $(VIEWS)/isernia.v \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/isernia_$(corner).lib $(VIEWS)/isernia_$(corner).spef) \
-	$(foreach mode,func shift,$(VIEWS)/isernia_$(mode).sdc)
+VIEW_FILES := $(VIEWS)/$(LEVEL).gds $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL).v \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_$(corner).lib $(VIEWS)/$(LEVEL)_$(corner).spef) \
+	$(foreach mode,func shift,$(VIEWS)/$(LEVEL)_$(mode).sdc)
 
 views: $(VIEW_FILES)
 
-STAMP_FILES_views = flow/views.tcl flow/views.mk $(wildcard constraints/*.sdc) \
+STAMP_FILES_views = flow/views.tcl flow/views.mk $(CONSTRAINT_FILES) \
 	$(FINAL_DB) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_GDS) $(KIT_RC) $(KIT_RCX)
 $(BUILD)/stamps/views.sha: $(FINAL_DB) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_GDS)
 
-$(VIEWS)/isernia.gds: $(BUILD)/stamps/views.sha
+$(VIEWS)/$(LEVEL).gds: $(BUILD)/stamps/views.sha
 	mkdir -p $(VIEWS)
 	cp $(FINAL_GDS) $@
 
-$(VIEWS)/isernia.v: $(BUILD)/stamps/views.sha
+$(VIEWS)/$(LEVEL).v: $(BUILD)/stamps/views.sha
 	mkdir -p $(VIEWS)
 	cp $(FINAL_NETLIST) $@
 
-$(VIEWS)/isernia.lef: $(BUILD)/stamps/views.sha
+$(VIEWS)/$(LEVEL).lef: $(BUILD)/stamps/views.sha
 	mkdir -p $(VIEWS)
 	VIEW=abstract VIEWS=$(VIEWS) $(call stage_run,$(VIEWS_LIMIT)) flow/views.tcl 2>&1 | tee $(VIEWS)/abstract.log \
 		|| { rm -f $@; exit 1; }
 
-$(VIEWS)/isernia_%.lib $(VIEWS)/isernia_%.spef: $(BUILD)/stamps/views.sha
+$(VIEWS)/$(LEVEL)_%.lib $(VIEWS)/$(LEVEL)_%.spef: $(BUILD)/stamps/views.sha
 	mkdir -p $(VIEWS)
 	VIEW=timing VIEW_CORNER=$* VIEWS=$(VIEWS) $(call stage_run,$(VIEWS_LIMIT)) flow/views.tcl 2>&1 | tee $(VIEWS)/timing_$*.log \
-		|| { rm -f $(VIEWS)/isernia_$*.lib $(VIEWS)/isernia_$*.spef; exit 1; }
+		|| { rm -f $(VIEWS)/$(LEVEL)_$*.lib $(VIEWS)/$(LEVEL)_$*.spef; exit 1; }
 
-$(VIEWS)/isernia_%.sdc: $(BUILD)/stamps/views.sha
+$(VIEWS)/$(LEVEL)_%.sdc: $(BUILD)/stamps/views.sha
 	mkdir -p $(VIEWS)
-	VIEW=constraints VIEW_MODE=$* VIEW_SDC=constraints/isernia_$*.sdc VIEWS=$(VIEWS) \
+	VIEW=constraints VIEW_MODE=$* VIEW_SDC=constraints/$(LEVEL)_$*.sdc VIEWS=$(VIEWS) \
 		$(call stage_run,$(VIEWS_LIMIT)) flow/views.tcl 2>&1 | tee $(VIEWS)/sdc_$*.log || { rm -f $@; exit 1; }
 
 # Liberty model of each corner against the flat timing of the routed block
@@ -53,8 +53,8 @@ MODEL_COMPARE := $(VIEWS)/model_compare.txt
 .PHONY: model-compare
 model-compare: $(MODEL_COMPARE)
 
-$(VIEWS)/model_compare_%.txt: $(VIEWS)/isernia_%.lib scripts/compare_model.tcl $(FINAL_NETLIST) $(FINAL_SPEF) \
-		$(wildcard constraints/*.sdc)
+$(VIEWS)/model_compare_%.txt: $(VIEWS)/$(LEVEL)_%.lib scripts/compare_model.tcl $(FINAL_NETLIST) $(FINAL_SPEF) \
+		$(CONSTRAINT_FILES)
 	MODEL_CORNER=$* MODEL_LIB=$< COMPARE_TABLE=$@ $(if $(PIN_CPUS),taskset -c $(PIN_CPUS)) timeout $(VIEWS_LIMIT) \
 		sta -no_init -no_splash -threads $(THREADS) -exit scripts/compare_model.tcl > $(VIEWS)/model_compare_$*.log 2>&1 \
 		|| { grep '^model-compare' $(VIEWS)/model_compare_$*.log >&2; rm -f $@; exit 1; }

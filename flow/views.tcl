@@ -32,7 +32,7 @@ switch $::env(VIEW) {
     close $input
 
     set input [open $views/abstract_merged.lef]
-    set output [open $views/isernia.lef w]
+    set output [open $views/$::env(LEVEL).lef w]
     set in_obs 0
     set layer ""
     set replaced 0
@@ -136,12 +136,12 @@ switch $::env(VIEW) {
 
     source $::env(KIT_RC)
     extract_parasitics -ext_model_file $::env(KIT_RCX)
-    write_spef $views/isernia_$corner.spef
-    read_spef $views/isernia_$corner.spef
+    write_spef $views/$::env(LEVEL)_$corner.spef
+    read_spef $views/$::env(LEVEL)_$corner.spef
     set ::clock_tree_built 1
     read_sdc $model_sdc/[file tail $::env(FLOW_SDC)]
     set_propagated_clock [all_clocks]
-    write_timing_model -library_name isernia_$corner -cell_name isernia $views/isernia_$corner.lib
+    write_timing_model -library_name $::env(LEVEL)_$corner -cell_name isernia $views/$::env(LEVEL)_$corner.lib
     puts "views: timing model and parasitics of the $corner corner"
   }
 
@@ -154,7 +154,7 @@ switch $::env(VIEW) {
     set ::clock_tree_built 1
     read_sdc $::env(VIEW_SDC)
     set_propagated_clock [all_clocks]
-    write_sdc $views/isernia_$::env(VIEW_MODE).sdc
+    write_sdc $views/$::env(LEVEL)_$::env(VIEW_MODE).sdc
     puts "views: constraints of the $::env(VIEW_MODE) mode"
   }
 

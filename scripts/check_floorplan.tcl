@@ -25,8 +25,8 @@ proc um {units} {
 # core size and utilization at the floorplan, from the synthesized netlist
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
-expect {abs($core_width / $core_height - $::env(CORE_ASPECT)) < 0.01} \
-  "core is [format %.2f $core_width] x [format %.2f $core_height] um, not $::env(CORE_ASPECT):1"
+expect {abs($core_width - $::env(CORE_WIDTH)) < 0.001 && abs($core_height - $::env(CORE_HEIGHT)) < 0.001} \
+  "core is [format %.2f $core_width] x [format %.2f $core_height] um, not $::env(CORE_WIDTH) x $::env(CORE_HEIGHT) um"
 set netlist [open $::env(SYNTH_NETLIST)]
 set cell_area 0.0
 set macro_area 0.0
@@ -48,8 +48,8 @@ while {[gets $netlist line] >= 0} {
 close $netlist
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "check: core %.2f x %.2f um, utilization at the floorplan %.2f%%" $core_width $core_height [expr {100 * $utilization}]]
-expect {abs($utilization - $::env(CORE_UTILIZATION)) <= 0.01} \
-  "utilization at the floorplan is [format %.3f $utilization], not within a point of $::env(CORE_UTILIZATION)"
+expect {$utilization <= $::env(CORE_UTILIZATION_MAX)} \
+  "utilization at the floorplan is [format %.3f $utilization], above $::env(CORE_UTILIZATION_MAX)"
 
 # macros: place, orientation and pin edge
 set banks {}

@@ -31,3 +31,18 @@ hold-wire-share: $(HOLD_NETLIST) $(HOLD_SPEF)
 	HOLD_NETLIST=$(HOLD_NETLIST) HOLD_SPEF=$(HOLD_SPEF) HOLD_TOP=isernia HOLD_DIR=$(CHECK_DIR)/hold_wire_share \
 		WIRE_SCALE="$(WIRE_SCALE)" scripts/verdict.sh hold-wire-share $(CHECK_DIR)/hold_wire_share.log \
 		"$(if $(PIN_CPUS),taskset -c $(PIN_CPUS)) tclsh scripts/hold_wire_share.tcl"
+
+# failing setup paths at the slow corner, counted by class, with the cells on
+# them; the released layout can be timed at the grade's period with
+# make LEVEL=isernia_1200 path-classes CLASS_NETLIST=build/layout/final.v CLASS_SPEF=...
+CLASS_NETLIST ?= $(FINAL_NETLIST)
+CLASS_SPEF    ?= $(FINAL_SPEF)
+CLASS_TABLE   ?= $(CHECK_DIR)/path_classes.txt
+
+.PHONY: path-classes
+path-classes: $(CLASS_NETLIST) $(CLASS_SPEF)
+	mkdir -p $(CHECK_DIR)
+	CLASS_NETLIST=$(CLASS_NETLIST) CLASS_SPEF=$(CLASS_SPEF) CLASS_TABLE=$(CLASS_TABLE) \
+		sta -no_init -no_splash -threads $(THREADS) -exit scripts/path_classes.tcl > $(CHECK_DIR)/path_classes.log 2>&1 \
+		|| { tail -n 5 $(CHECK_DIR)/path_classes.log; exit 1; }
+	cat $(CLASS_TABLE)

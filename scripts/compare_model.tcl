@@ -246,7 +246,7 @@ proc clock_of {port_clocks clock_pin port} {
 set corner $::env(MODEL_CORNER)
 set model_file $::env(MODEL_LIB)
 set library [read_model $model_file]
-if {[dict get $library name] ne "isernia_$corner"} {
+if {[dict get $library name] ne "$::env(LEVEL)_$corner"} {
   fail "$model_file holds library '[dict get $library name]', not the model of the $corner corner"
 }
 

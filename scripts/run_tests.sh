@@ -5,10 +5,11 @@ set -u
 passed=0
 failed=0
 failures=()
-mkdir -p build/logs
+logs=${LOG_DIR:-build/logs}
+mkdir -p "$logs"
 
 for step in "$@"; do
-  log="build/logs/test_${step}.log"
+  log="$logs/test_${step}.log"
   start=$(date +%s)
   if make --no-print-directory "$step" > "$log" 2>&1; then
     passed=$((passed + 1))

@@ -1,7 +1,7 @@
 # Bad input for scripts/check_layout_targets.tcl, with layout_bad.v as its
-# netlist. It misses every target: a square core at a fraction of a percent
-# utilization, two pins on the wrong edge, three of four cells in SLVT, a
-# supply strap, a pin, a wire and a via pad on reserved M7 tracks (beside
+# netlist. It misses every target: a square core that the netlist's one
+# macro would overfill, two pins on the wrong edge, three of four cells in
+# SLVT, a supply strap, a pin, a wire and a via pad on reserved M7 tracks (beside
 # legal shapes on the next track), and M6 straps over a quarter of the tracks.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;

@@ -23,4 +23,6 @@ module isernia(s_probe_tvalid, m_result_tvalid, ring_in_valid, scan_in);
     .A(n2),
     .Y()
   );
+  fakeram7_256x32 u_m (
+  );
 endmodule
