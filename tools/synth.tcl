@@ -58,7 +58,8 @@ set_design_rules -same_polarity
 
 # design
 read_rtl -top $top -ignore_assertions {*}$files
-read_sdc -read_dir /opt/signoff $sdc
+# the level entry reads its design file, which lies above the constraints
+read_sdc -read_dir /opt/signoff -read_dir [pwd] $sdc
 
 # Paths between registers are built 5% short of the clock, as room for the
 # wires, tree and repair of layout that the estimate does not foresee.

@@ -37,9 +37,9 @@ $(KIT_FILES) &: $(BUILD)/stamps/kit.sha
 # synthesis
 SYNTH_DIR     := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/isernia.v
-SYNTH_SDC     := constraints/isernia_func.sdc
+SYNTH_SDC     := $(FUNC_SDC)
 
-STAMP_FILES_synth := tools/synth.tcl design.json $(RTL) $(wildcard constraints/*.sdc)
+STAMP_FILES_synth := tools/synth.tcl $(DESIGN_FILE) $(RTL) $(CONSTRAINT_FILES)
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
@@ -51,6 +51,7 @@ $(SYNTH_NETLIST): $(BUILD)/stamps/synth.sha $(KIT_FILES)
 		$(SYNTH_DIR) isernia $(SYNTH_SDC) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001\|SDC-002" $(SYNTH_DIR)/synth.log
+	! grep -q "SDC-002" $(SYNTH_DIR)/synth.log || { echo "synthesis could not run every constraint"; exit 1; }
 	cat $(SYNTH_DIR)/vt.txt
 
 # equivalence of the netlists with the RTL
