@@ -169,6 +169,8 @@ foreach mode $modes {
   set_mode $mode
   set_false_path -hold -from $arbiter -to $bank_addresses
 }
+# setup repair may have replaced some of these nets
+set address_nets [get_nets -of_objects $bank_addresses]
 set_dont_touch $address_nets
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 unset_dont_touch $address_nets

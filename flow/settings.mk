@@ -13,6 +13,13 @@ PORT_BUFFER    := BUFx2_ASAP7_75t_R
 SITE           := asap7sc7p5t
 DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* ICG*
 
+# In the speed grade, repair may size the scan flip-flops and the clock gates
+# and change their threshold, because the window's flip-flops drive up to a
+# dozen loads each and a clock gate's enable ends a port path.
+ifeq ($(LEVEL),isernia_1200)
+DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDFL* ICG*DC_*
+endif
+
 # floorplan
 # The core is fixed for both levels, so that the outline and every pin stay
 # where they are when synthesis moves the cell area. It was sized from the
