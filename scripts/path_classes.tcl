@@ -18,8 +18,11 @@ set classes {
   build_input      {^s_build_}                      {u_build_in}
   xlat_address     {^u_probe\.}                     {^u_xlat_ram.*/(addr_in|ce_in|we_in)}
   bitmap_address   {^u_probe\.}                     {^u_bitmap_ram.*/(addr_in|ce_in|we_in)}
-  xlat_write       {stage_address}                  {port_data}
+  xlat_write       {u_translate\.}                  {u_translate\.port_}
   rebuild_state    {u_rebuild\.}                    {u_rebuild\.}
+  rebuild_read     {u_rebuild\.}                    {u_build_in\.port_}
+  table_lookup     {u_value_ram|u_code_ram}         {u_table\.}
+  hasher           {u_hasher\.|active_key}          {u_hasher\.|u_table\.}
   window_loop      {^u_probe\.u_window\.}           {^u_probe\.u_window\.}
   reset_outputs    {reset_held}                     {^(m_result_tvalid|s_probe_tready)$}
   reset_other      {reset_held}                     {.}
@@ -40,9 +43,12 @@ proc class_of {start end} {
   return other
 }
 
-# Every endpoint that misses, with its worst path. The cells of each class
-# are those on the worst paths of its endpoints.
-set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+# Every endpoint within the window of slack, with its worst path, so that a
+# class that passes still shows its worst slack. The counts and cells of a
+# class are those of its endpoints that miss.
+set window [expr {[info exists ::env(CLASS_WINDOW)] ? $::env(CLASS_WINDOW) : 150}]
+set paths [find_timing_paths -path_delay max -slack_max $window -group_path_count 200000 -endpoint_path_count 1 -sort_by_slack]
+set failing 0
 set count [dict create]
 set pairs [dict create]
 set worst [dict create]
@@ -54,13 +60,17 @@ foreach path $paths {
   regsub {/[A-Z]+$} $start {} start
   set name [class_of $start $end]
   set slack [get_property $path slack]
-  dict incr count $name
-  regsub -all {\[\d+\]|\$_\w+|/\w+$} "$start -> $end" {} pair
-  dict incr pairs "$name: $pair"
   if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
     dict set worst $name $slack
     dict set example $name "$start -> $end"
   }
+  if {$slack >= 0} {
+    continue
+  }
+  incr failing
+  dict incr count $name
+  regsub -all {\[\d+\]|\$_\w+|/\w+$} "$start -> $end" {} pair
+  dict incr pairs "$name: $pair"
   foreach point [get_property $path points] {
     set pin_name [get_full_name [get_property $point pin]]
     if {[string first / $pin_name] >= 0} {
@@ -91,13 +101,14 @@ puts $output "# written by scripts/path_classes.tcl from $::env(CLASS_NETLIST) a
 puts $output [format "%-16s %9s %10s %6s  %s" class endpoints worst_ps cells "worst path"]
 set total 0
 foreach {name - -} [concat $classes {other - -}] {
-  if {![dict exists $count $name]} {
+  if {![dict exists $worst $name]} {
+    puts $output [format "%-16s %9d %10s %6d" $name 0 "over $window" 0]
     continue
   }
-  set members [dict size [dict get $cells $name]]
-  puts $output [format "%-16s %9d %10.1f %6d  %s" $name [dict get $count $name] \
-    [dict get $worst $name] $members [dict get $example $name]]
-  incr total [dict get $count $name]
+  set number [expr {[dict exists $count $name] ? [dict get $count $name] : 0}]
+  set members [expr {[dict exists $cells $name] ? [dict size [dict get $cells $name]] : 0}]
+  puts $output [format "%-16s %9d %10.1f %6d  %s" $name $number [dict get $worst $name] $members [dict get $example $name]]
+  incr total $number
 }
 puts $output [format "%-16s %9d" total $total]
 puts $output ""
@@ -117,4 +128,4 @@ foreach port {m_result_tvalid s_probe_tready} {
   }
 }
 close $output
-puts "path-classes: [llength $paths] failing endpoints, table in $::env(CLASS_TABLE)"
+puts "path-classes: $failing failing endpoints, table in $::env(CLASS_TABLE)"
