@@ -85,6 +85,27 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Setup repair in the speed grade takes out port buffers on paths with slack
+# to spare, which leaves ports that meet logic directly. There every port
+# buffer is held as it is.
+if {$::env(PORT_BUFFERS_HELD)} {
+  set held 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    foreach iterm [$net getITerms] {
+      if {[string match ${name}_port* [[$iterm getInst] getName]]} {
+        [$iterm getInst] setDoNotTouch 1
+        incr held
+      }
+    }
+  }
+  puts "place: $held port buffers held"
+}
+
 # the asynchronous reset inputs are timed only by a maximum delay, so later
 # repair sees no reason for their buffers and removes them
 foreach name {rst_n ring_rst_n} {

@@ -64,4 +64,8 @@ MACRO_POWER        := fakeram7_256x256 0.010 fakeram_256x64 0.004 fakeram7_256x3
 POWER_ACTIVITY     := 0.2
 
 # placement
-PLACE_DENSITY := 0.62
+PLACE_DENSITY     := 0.62
+PORT_BUFFERS_HELD := 0
+ifeq ($(LEVEL),isernia_1200)
+PORT_BUFFERS_HELD := 1
+endif
