@@ -61,6 +61,10 @@ PDN_M7_PITCH       := 2.688
 PDN_CUT_PITCH      := 0.08
 PDN_TRACK_SHARE    := 0.25
 MACRO_POWER        := fakeram7_256x256 0.010 fakeram_256x64 0.004 fakeram7_256x32 0.004 fakeram7_128x64 0.004
+# the speed grade's macro powers scale with its clock
+ifeq ($(LEVEL),isernia_1200)
+MACRO_POWER        := fakeram7_256x256 0.0114 fakeram_256x64 0.0046 fakeram7_256x32 0.0046 fakeram7_128x64 0.0046
+endif
 POWER_ACTIVITY     := 0.2
 
 # placement
