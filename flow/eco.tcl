@@ -133,6 +133,9 @@ if {!$failing && [llength $drc_nets] == 0} {
 write_db $::env(ECO_DB)
 if {!$failing && [llength $drc_nets] == 0} {
   file copy -force $::env(ROUTE_SPEF) $::env(ECO_SPEF)
+  # the copy keeps the date of the routed file, which would make the stage
+  # look out of date to make on every call
+  file mtime $::env(ECO_SPEF) [clock seconds]
 } else {
   extract_parasitics -ext_model_file $::env(KIT_RCX)
   write_spef $::env(ECO_SPEF)
