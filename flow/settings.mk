@@ -38,8 +38,13 @@ RESERVED_PITCH   := 0.192
 RESERVED_OFFSET  := 0.016
 
 # pins
+# The speed grade copies every signal pin from isernia's placed block.
 SIDE_PIN_LAYER  := M4
 SOUTH_PIN_LAYER := M5
+PIN_DEF         :=
+ifeq ($(LEVEL),isernia_1200)
+PIN_DEF         := build/layout/placed.def
+endif
 
 # scan, with the synchronizers' first stages named by register
 SCAN_CHAINS        := 8
