@@ -9,6 +9,8 @@ architecture, so they were reviewed again by a reader given only the
 requirements and the changes, and D1 to D5 are that review's findings.
 RV1 to RV5 come from a reading of the signed-off repository (documents,
 constraints, flow, run records and the layout picture, with nothing run).
+SG1 to SG5 come from a review of the speed grade's plan by a reader given
+the requirements, that plan, its locked limits and the released block.
 Each row gives the failing case, its
 severity, the fix or the reason for none, and the run that covers it. Bench
 runs are named by their ``+test`` argument, and layout runs are recorded in
@@ -336,3 +338,70 @@ runs/. A row is closed once its covering run has passed; the status names the ru
      - ``signoff run`` of ``signoff/isernia_edge_feed_m7.toml`` and
        ``signoff/isernia_edge_feed.toml`` with ``--only ir``
      - open, listed in the README
+   * - SG1
+     - The shortfall table of the speed grade's plan came from an older
+       layout and listed paths only to +73.3 ps, while every path under
+       +110 ps at 943 ps fails at 833 ps, among them the translation write,
+       the rebuild state, the window loop and the reset to the output gates.
+     - serious
+     - The released layout was timed at 833 ps before the grade's first
+       layout, and its failing paths were counted by class with their worst
+       slack and cells (``make path-classes``): 132 endpoints in eleven
+       classes, worst -52.2 ps. The translation write passed (+18.2 ps) and
+       the reset to the output gates passed (+17.1 ps).
+     - runs/08_grade_baseline.rst
+     - closed (run 8)
+   * - SG2
+     - ``m_result_tvalid`` and ``s_probe_tready`` are gated by the core
+       reset from ``reset_held``, whose net reaches every ``clk`` register,
+       and the first placement spent 349.5 ps of the 333 ps that the
+       output leaves at 833 ps on this path.
+     - serious
+     - Already handled by release 1.0, which gives each output a port
+       buffer of its own: the path from ``reset_held`` to the port passes
+       four cells, not a leaf of the reset net. It has +17.1 ps on the
+       released layout at 833 ps, and in the grade +75.6 ps
+       (``m_result_tvalid``, the sign-off command's worst output setup) and
+       +129.5 ps (``s_probe_tready``), where repair also made
+       ``reset_held`` an SDFHx4 in SLVT. No RTL change was needed.
+     - the grade's sign-off timing; the locked bench's reset runs at 833 ps
+     - closed (run 9, runs/09_grade_layout.rst)
+   * - SG3
+     - The floorplan computed the core from the netlist in steps of 2.16
+       µm, so a netlist 5.4% larger at 833 ps gives a 27,605 µm² die, over
+       the locked 26,809 µm², and moves every pin.
+     - serious
+     - The core is fixed at 178.20 × 142.56 µm for both levels, and the
+       floorplan script and the floorplan and layout-target checks hold
+       utilization at the floorplan to at most 51% (49.58% in the grade).
+       The grade also copies ``isernia``'s pins, which its first two layouts
+       had placed elsewhere (runs/09_grade_layout.rst).
+     - ``make check-floorplan``, ``make check-layout-targets``, and
+       ``die_area_um2`` in both levels' sign-off
+     - closed (run 9)
+   * - SG4
+     - The two levels share RTL, constraints and flow, but 943 ps was
+       written into the design file, the functional constraints and the
+       common constraints, and a flow change for the grade would move the
+       released layout.
+     - serious
+     - Each level has its own design file, which holds the period, and the
+       constraints read it from there for the clock, the reset bound and
+       the crossing bound. The grade's flow settings are selected by level.
+       ``isernia``'s final DEF, built again with these scripts, is that of
+       release 1.0.
+     - clean-checkout ``make signoff`` of both levels; MD5 of ``isernia``'s
+       final DEF against release 1.0
+     - closed (``isernia`` rebuilt with these scripts, same final DEF,
+       runs/09_grade_layout.rst)
+   * - SG5
+     - The locked bench holds the core reset for 43 cycles, which is 35.8 ns
+       at 833 ps, below the 40 ns that the interface states.
+     - minor
+     - The grade's minimum core reset is 43 ``clk`` cycles, derived in
+       doc/specification.rst, section Speed grade isernia_1200: the ring
+       side stops sampling the status 32.5 ns after ``rst_n`` falls, which
+       leaves 3.3 ns. doc/interface.rst gives both minimums.
+     - the locked bench's ``core_reset``, ``resets`` and ``ring_reset``
+       runs at 833 ps
+     - closed (run 9)

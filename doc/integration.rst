@@ -6,7 +6,9 @@ M7), one instance for each of the 32 join slices. It uses no layer above M7,
 leaves every third M7 track empty for the chip's wiring, and takes its supply
 at the north and south ends of its M7 straps. Its outline, pin placement and budgets are derived in
 doc/specification.rst, and its ports and registers are specified in
-doc/interface.rst.
+doc/interface.rst. A speed grade of the same block, ``isernia_1200``, runs
+its core clock at 833 ps and drops into the same place (section Speed grade
+isernia_1200).
 
 Hand-off views
 --------------
@@ -544,3 +546,33 @@ runs/07_release_signoff.rst.
      - 951
      - 132
      - 1,769
+
+Speed grade isernia_1200
+------------------------
+
+The speed grade is the same block timed at an 833 ps core clock. Its pins,
+outline, macros, supply straps, reserved tracks and track count are those
+of ``isernia``, so it drops into the same place in the chip, and its abstract
+differs from ``isernia``'s only in the obstructions over its cells. It is
+built with ``make LEVEL=isernia_1200 views`` into build/isernia_1200/views,
+with the same kinds of view, each named ``isernia_1200`` (for example
+``isernia_1200_slow.lib``). The cell in every view is ``isernia``, since
+the ports are the same.
+
+The port budgets are the same in ps, so less is left inside the block (333
+ps for the build and result streams, 423 ps for the probe stream). The
+minimum core reset is 43 ``clk`` cycles (doc/interface.rst). The block
+draws 143.7 mA on each rail, against 125.7 mA for ``isernia``, and fed at the
+strap ends alone its drop is 11.90% (doc/specification.rst, section Speed
+grade isernia_1200).
+
+``make LEVEL=isernia_1200 model-compare`` compares the grade's models with
+its flat timing as in section Timing model. On the layout recorded in
+runs/09_grade_layout.rst the largest differences are hold at
+``ring_in_data[2]`` (17.5 ps at SS, 12.4 at TT, 9.3 at FF), hold at
+``s_build_tlast`` (10.0 ps at SS) and setup at ``s_build_tdata`` (9.1 ps at
+SS), and in each of these the model asks more of the chip than the flat
+block does. Every other port agrees within 6 ps. On the optimistic side, the
+model's latest clock-to-output of ``m_result_tvalid`` is 2.0 ps shorter than
+the flat block's at SS (1.0 ps at TT), so the chip should keep 2 ps of that
+output's budget in hand.

@@ -26,7 +26,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 943 ps
+     - Core clock, 943 ps (833 ps in the speed grade ``isernia_1200``)
    * - ``rst_n``
      - in
      - 1
@@ -595,7 +595,8 @@ during a ring reset, and ``ring_in_valid`` is ignored.
      - Minimum length
      - Reason
    * - ``rst_n``
-     - 40 ns (43 ``clk`` cycles in ``func``)
+     - 40 ns (43 ``clk`` cycles in ``func``), and 43 ``clk`` cycles
+       (35.8 ns) in the speed grade
      - Covers the two synchronizer stages and the pipeline clear, and holds
        the core side of the ring handshake idle until the ring side has
        stopped sampling the status copy, which it may do up to three

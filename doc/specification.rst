@@ -28,7 +28,8 @@ Targets
      - Target
    * - Core clock
      - 943 ps at SS, 0.63 V, 100 C, with 30 ps setup and 8 ps hold
-       uncertainty
+       uncertainty, and 833 ps in the speed grade (section Speed grade
+       isernia_1200)
    * - Ring clock
      - 10 ns, asynchronous to the core clock
    * - Modes
@@ -59,9 +60,12 @@ The port delays are given in the section Port budgets.
 Levels, clocks and modes
 ------------------------
 
-There is one level, ``isernia``. At this size a flat run lays out in
-minutes, so no partition is hardened and the IR-drop limit is
-not divided inside the block.
+The block is built at two levels from the same RTL and scripts:
+``isernia`` at 943 ps and its speed grade ``isernia_1200`` at 833 ps
+(section Speed grade isernia_1200). Each is one flat layout. At this size a
+flat run lays out in minutes, so no partition is hardened and the IR-drop
+limit is not divided inside the block. The periods below are those of
+``isernia``.
 
 .. list-table::
    :header-rows: 1
@@ -507,9 +511,12 @@ and macros over the core.
      - width = √(1.25 × 25,110)
      - 178.20 × 142.56 µm
 
-The floorplan script computes the outline from the synthesized netlist in the
-same way, so the outline follows the netlist. With the planning estimate of
-50,000 cells at 0.08 µm² the same rule gave 161 × 129 µm.
+The core was computed from the netlist in this way until release 1.0. It is
+now fixed at 178.20 × 142.56 µm for both levels, because a netlist a few per
+cent larger or smaller would move the outline by a step of 2.16 µm, and every
+pin with it. The floorplan script checks that the synthesized cells and the
+macros take at most 51% of the core. With the planning estimate of 50,000
+cells at 0.08 µm² the same rule gave 161 × 129 µm.
 
 .. list-table::
    :header-rows: 1
@@ -856,6 +863,162 @@ samples them over the same wires. ``rst_n`` and ``ring_rst_n`` are
 asynchronous and bounded by a maximum delay to their synchronizers.
 ``test_mode`` is constant in each mode.
 
+Speed grade isernia_1200
+------------------------
+
+``isernia_1200`` is a faster grade of the released block. It has the same RTL,
+testbench, ports, pin positions, macros, outline, grid and reserved tracks as
+``isernia``, and the same cycle behaviour: a probe latency of 8 cycles, 3.24
+codes per cycle on uniform codes and 4 on a hot code. Its core clock is
+833 ps (1.20 GHz) at SS, 0.63 V, 100 C, with the same 30 ps setup and 8 ps
+hold uncertainty. The port budgets keep their values in ps, the ring clock
+and scan shift stay at 100 MHz, SLVT may take at most 32% of the cells, and
+the static drop may reach 3% per rail with the macro powers scaled with the
+clock, 11.4 mW for the value macro and 4.6 mW for each other macro.
+
+Both levels are built from one checkout. ``LEVEL`` selects the level in
+make, and the grade builds into a folder of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - ``isernia``
+     - ``isernia_1200``
+   * - Design file, which holds the clock period
+     - ``design.json``
+     - ``designs/isernia_1200.json``
+   * - Constraint entries
+     - ``constraints/isernia_func.sdc``, ``isernia_shift.sdc``
+     - ``constraints/isernia_1200_func.sdc``, ``isernia_1200_shift.sdc``
+   * - Sign-off configuration
+     - ``signoff/isernia.toml``
+     - ``signoff/isernia_1200.toml``
+   * - Build folder
+     - ``build``
+     - ``build/isernia_1200``
+   * - Clock period, reset bound and crossing bound
+     - 943 ps
+     - 833 ps
+   * - Repair may size scan flip-flops and clock gates
+     - no
+     - yes
+   * - Port buffers held once placed
+     - no
+     - yes
+   * - Macro powers of the flow's drop estimate
+     - 10 and 4 mW
+     - 11.4 and 4.6 mW
+   * - Pin positions
+     - placed against the netlist's placement
+     - copied from ``isernia``'s placed block
+
+The period of a level stands once, in its design file, from which the
+testbench takes its ``+period_ns`` and the power run its activity. The entry
+files name the design file, and ``constraints/isernia_period.sdc`` reads the
+period from it for the clock, the reset bound and the crossing bound. The
+rest of the constraints is one text for both levels. The core is fixed at
+178.20 × 142.56 µm for both (section Floorplan). The grade's synthesized
+cells and macros take 49.58% of it, and ``isernia``'s 49.45%.
+
+``isernia``'s layout is that of release 1.0. Its final DEF was built again
+with the scripts of both levels and is the same file. The grade's pins,
+die, rows, tracks, macros and supply wiring equal those of ``isernia``'s
+final DEF, so the two abstracts differ only in obstructions.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - Left inside at 833 ps
+   * - Build stream
+     - 470 ps
+     - 333 ps
+   * - Probe stream
+     - 380 ps
+     - 423 ps
+   * - Result stream
+     - 470 ps
+     - 333 ps
+   * - Register ring and scan
+     - 4 ns
+     - 5.97 ns
+
+Core reset
+~~~~~~~~~~
+
+The grade's minimum core reset is 43 ``clk`` cycles, which is 35.8 ns. The
+reset must hold the core side of the ring handshake idle until the ring side
+has stopped sampling the status copy. Counted from the fall of ``rst_n``, the
+core reset takes effect at the second rising edge of ``clk`` (1.67 ns), the
+acknowledge falls and crosses within its bound of one core period (0.83 ns),
+and the ring side samples it in two stages, at up to three ``ring_clk``
+edges (30 ns). The ring side has therefore stopped sampling 32.5 ns after
+``rst_n`` falls, and 43 cycles leave 3.3 ns. The synchronizer and the clear
+of the pipeline take fewer cycles, because every flip-flop takes the
+synchronized reset at the next edge. The locked testbench holds the core
+reset for 43 cycles, and its reset runs pass at 0.833 ns.
+
+Timing closure
+~~~~~~~~~~~~~~
+
+Timed at 833 ps, the released layout failed 132 endpoints by up to 52.2 ps
+(runs/08_grade_baseline.rst). The worst paths came from three causes: window
+flip-flops of size x1 driving up to 13 loads, which repair could not resize;
+hold buffers on nets shared with setup-critical paths; and clock arrival,
+with capture flip-flops clocked 45 to 65 ps ahead of their launch. The grade
+takes the first two levers of the plan, synthesis at 833 ps and a Vt mix
+chosen by repair, which may now also resize and re-threshold scan flip-flops
+and clock gates. It also holds every port buffer once placed, because its
+setup repair took some out, and copies ``isernia``'s pins. No RTL changed.
+The last class of the plan, the core reset to
+``m_result_tvalid`` and ``s_probe_tready``, did not fail on the released
+layout (+17.1 ps) and has +75.6 ps in the grade. Each output has a port
+buffer of its own, and the path from ``reset_held`` to the port passes a
+few cells rather than a leaf of the reset net. The classes before and after
+are tabled in runs/09_grade_layout.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``isernia``
+     - ``isernia_1200``
+   * - Setup at SS, hold at FF
+     - +57.9 ps, +12.3 ps
+     - +33.6 ps, +10.5 ps
+   * - Placed cells
+     - 49,251
+     - 49,323
+   * - RVT, LVT, SLVT cells
+     - 46,743, 2,138, 370 (0.8%)
+     - 44,407, 3,726, 1,190 (2.4%)
+   * - Cell area
+     - 7,580.5 µm²
+     - 7,585.9 µm²
+   * - Power, TT, workload run
+     - 88.0 mW
+     - 100.6 mW
+   * - Current on each rail at 0.70 V
+     - 125.7 mA
+     - 143.7 mA
+   * - Static drop, sign-off configuration
+     - 0.89%
+     - 0.98% (VDD), 1.02% (VSS)
+   * - Static drop fed at the M7 and M6 strap ends
+     - 10.28%
+     - 11.90%
+
+The grade's power and drop are estimates on the same terms as ``isernia``'s
+(section Supply feed), and its power run counts 86.6 mW for the macros. The
+edge-fed drop grows with the current, so the open item of section Supply
+feed holds for the grade too.
+
 Reference model results
 -----------------------
 
@@ -901,3 +1064,7 @@ from one port's net, and the timing model then carried that port's load into
 the others' arcs (doc/integration.rst, section Timing model). The hold repair
 margin was raised from 10 to 15 ps (section Corners and extraction). Release
 1.0 is built with both.
+
+Release 1.1 adds the speed grade ``isernia_1200`` (section Speed grade
+isernia_1200) with no change to the RTL, and fixes the core at the frozen
+outline for both levels. ``isernia``'s layout stays that of release 1.0.

@@ -87,7 +87,50 @@ area the standard-cell area without the macros.
      - 7,581
      - 07_release_signoff.rst
 
+   * - 8
+     - release 1.0 layout timed at the speed grade's 0.833 ns
+     - -52.2
+     - -2,458
+     - passes
+     - as run 6
+     - 0
+     - 7,581
+     - 08_grade_baseline.rst
+   * - 9
+     - speed grade, first layout at 0.833 ns, SIGNOFF FAIL on port buffers
+     - +40.6
+     - 0
+     - +11.0
+     - not kept (the log was overwritten by run 10)
+     - 0
+     - 7,544
+     - 09_grade_layout.rst
+   * - 10
+     - speed grade, port buffers held, SIGNOFF PASS, pins not yet those of
+       ``isernia``
+     - +52.7
+     - 0
+     - +10.5
+     - 2 edges (no edge short of tracks)
+     - 0
+     - 7,512
+     - 09_grade_layout.rst
+   * - 11
+     - speed grade with ``isernia``'s pins, SIGNOFF PASS
+     - +33.6
+     - 0
+     - +10.5
+     - 51 edges (no edge short of tracks), cleared by detailed routing
+     - 0
+     - 7,586
+     - 09_grade_layout.rst
+
+Runs 8 to 11 are timed at 0.833 ns. Run 8 is the sign-off command's timing
+alone, so its hold and overflow are those of the released layout.
+
 The window depth was set from the first synthesis (01_window_depth.rst).
 runs/signoff.csv holds the figures that the sign-off command recorded in
-run 6, and runs/layout.png and runs/grid.png are the pictures of that routed
-block, drawn by ``make pictures`` in the same run.
+run 6 for ``isernia`` and in run 11 for ``isernia_1200``. runs/layout.png and
+runs/grid.png are the pictures of run 6's routed block, and
+runs/layout_isernia_1200.png that of run 11, each drawn by ``make pictures``
+in its run.
