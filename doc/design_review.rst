@@ -392,8 +392,8 @@ runs/. A row is closed once its covering run has passed; the status names the ru
        release 1.0.
      - clean-checkout ``make signoff`` of both levels; MD5 of ``isernia``'s
        final DEF against release 1.0
-     - closed (``isernia`` rebuilt with these scripts, same final DEF,
-       runs/09_grade_layout.rst)
+     - closed (runs 12 and 13 from a clean checkout, same final DEF,
+       runs/10_release_1_1.rst)
    * - SG5
      - The locked bench holds the core reset for 43 cycles, which is 35.8 ns
        at 833 ps, below the 40 ns that the interface states.

@@ -976,12 +976,63 @@ takes the first two levers of the plan, synthesis at 833 ps and a Vt mix
 chosen by repair, which may now also resize and re-threshold scan flip-flops
 and clock gates. It also holds every port buffer once placed, because its
 setup repair took some out, and copies ``isernia``'s pins. No RTL changed.
-The last class of the plan, the core reset to
-``m_result_tvalid`` and ``s_probe_tready``, did not fail on the released
-layout (+17.1 ps) and has +75.6 ps in the grade. Each output has a port
-buffer of its own, and the path from ``reset_held`` to the port passes a
-few cells rather than a leaf of the reset net. The classes before and after
-are tabled in runs/09_grade_layout.rst.
+The last class of the plan, the core reset to ``m_result_tvalid`` and
+``s_probe_tready``, did not fail on the released layout (+17.1 ps) and has
++75.6 ps in the grade's sign-off. Each output has a port buffer of its own,
+and the path from ``reset_held`` to the port passes a few cells rather than
+a leaf of the reset net.
+
+The table gives the worst setup slack of each class at SS, in ps, from
+``make path-classes`` on the slow-corner parasitics of the sign-off runs.
+Before is the released layout timed at 833 ps, after the grade's layout of
+runs/09_grade_layout.rst. The script's timer reads about 1 ps apart from the
+sign-off command's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Before: failing endpoints, worst
+     - After: worst
+   * - Build stream input to ``u_build_in``
+     - 2, -52.2
+     - +34.8
+   * - Window to a translation bank address
+     - 36, -30.1
+     - +48.9
+   * - Window to a bitmap bank address
+     - 32, -47.9
+     - +49.7
+   * - Translation write
+     - 0, +18.2
+     - over +150
+   * - Rebuild state
+     - 11, -34.6
+     - +56.9
+   * - Rebuild read address
+     - 10, -24.9
+     - +48.2
+   * - Window loop
+     - 28, -26.2
+     - +53.7
+   * - Core reset to ``m_result_tvalid`` and ``s_probe_tready``
+     - 0, +17.1 and +126.5
+     - +74.4 and +129.5
+   * - Value macro read to ``result_index``
+     - 9, -21.8
+     - +44.5
+   * - Hasher
+     - 2, -25.7
+     - +56.5
+   * - Probe input ``s_probe_tvalid``
+     - 1, -8.6
+     - +56.1
+   * - Result input to the output slice's clock gate
+     - 1, -33.5
+     - +39.5
+   * - All
+     - 132, -52.2
+     - 0 failing, +34.8
 
 .. list-table::
    :header-rows: 1

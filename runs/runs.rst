@@ -125,7 +125,28 @@ area the standard-cell area without the macros.
      - 7,586
      - 09_grade_layout.rst
 
-Runs 8 to 11 are timed at 0.833 ns. Run 8 is the sign-off command's timing
+   * - 12
+     - ``isernia``, ``make signoff`` from a clean checkout of f8b0b6e, SIGNOFF
+       PASS, release run PASS, layout equal to run 6
+     - +57.9
+     - 0
+     - +12.3
+     - 2 edges (no edge short of tracks)
+     - 0
+     - 7,581
+     - 10_release_1_1.rst
+   * - 13
+     - ``isernia_1200``, ``make LEVEL=isernia_1200 signoff`` from the same
+       clone, SIGNOFF PASS, release run PASS, layout equal to run 11
+     - +33.6
+     - 0
+     - +10.5
+     - 51 edges (no edge short of tracks), cleared by detailed routing
+     - 0
+     - 7,586
+     - 10_release_1_1.rst
+
+Runs 8 to 11 and 13 are timed at 0.833 ns. Run 8 is the sign-off command's timing
 alone, so its hold and overflow are those of the released layout.
 
 The window depth was set from the first synthesis (01_window_depth.rst).

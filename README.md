@@ -70,7 +70,9 @@ views, the timing model against the flat block, and the pictures. The same
 build passed `signoff run signoff/isernia.toml --release` (SIGNOFF PASS, 29
 checks passed, 5 not applicable). For `isernia_1200`, the whole
 `make LEVEL=isernia_1200 signoff` of commit 1eb8b49 (run 11) ended in
-SIGNOFF PASS (28 checks passed) with every project check passing. No item is
+SIGNOFF PASS (28 checks passed) with every project check passing, and a
+clean checkout of f8b0b6e gave the same for both levels and passed both
+release runs (runs 12 and 13). No item is
 pending at either level. The RTL is frozen at commit 29ac56d; the speed
 grade changed no RTL, and `isernia`'s final DEF, built again with the
 scripts of both levels, is that of release 1.0.
@@ -120,6 +122,24 @@ Open and known weak points:
   Speed grade isernia_1200).
 - After a core reset the sender cannot see when an interrupted batch has
   drained (finding D5 in doc/design_review.rst, partly fixed).
+
+## Release 1.1
+
+Release 1.1 adds the speed grade `isernia_1200` and is commit RELEASE_COMMIT.
+Its RTL is that of commit 29ac56d, unchanged, and its flow, constraints and
+sign-off configurations are those of commit f8b0b6e; the release commit adds
+only documents and run records. From one clean checkout of f8b0b6e with an
+empty HOME (runs/10_release_1_1.rst):
+
+- `make signoff SIGNOFF_ARGS=--record` (run 12): SIGNOFF PASS isernia, 28
+  passed, every project check passing, the final DEF byte for byte that of
+  release 1.0 and the recorded figures unchanged; the release run: SIGNOFF
+  PASS isernia, 29 passed.
+- `make LEVEL=isernia_1200 signoff SIGNOFF_ARGS=--record` (run 13): SIGNOFF
+  PASS isernia_1200, 28 passed, every project check passing, the layout and
+  figures of run 11; the release run: SIGNOFF PASS isernia_1200, 29 passed.
+
+The open items of release 1.1 are those listed under Status.
 
 ## Release 1.0
 
