@@ -125,7 +125,7 @@ Open and known weak points:
 
 ## Release 1.1
 
-Release 1.1 adds the speed grade `isernia_1200` and is commit RELEASE_COMMIT.
+Release 1.1 adds the speed grade `isernia_1200` and is commit 98b6bb8.
 Its RTL is that of commit 29ac56d, unchanged, and its flow, constraints and
 sign-off configurations are those of commit f8b0b6e; the release commit adds
 only documents and run records. From one clean checkout of f8b0b6e with an
