@@ -46,6 +46,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
 include flow/views.mk
+include flow/change.mk
 include tools/sim.mk
 include scripts/checks.mk
 
