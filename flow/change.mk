@@ -35,3 +35,53 @@ $(ECO_RTL): $(ECO_APPLIED)
 # the function of the change: lock, bench, mutants and coverage on the changed RTL
 eco-function: $(ECO_APPLIED) $(KIT_FILES)
 	signoff run $(ECO_CONFIG) -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/eco_function
+
+# base: spare cells placed into release 1.1's routed block
+BASE_DIR     := $(BUILD)/base
+SPARE_DB     := $(BASE_DIR)/1_spares.odb
+BASE_DB      := $(BASE_DIR)/final.odb
+BASE_DEF     := $(BASE_DIR)/final.def
+BASE_NETLIST := $(BASE_DIR)/final.v
+BASE_SPEF    := $(BASE_DIR)/final.spef
+BASE_GDS     := $(BASE_DIR)/final.gds
+
+# About 1% of the function's cells, in clusters of ten and a tie cell: an
+# even grid of 12 by 9 sites, less those on macros, channels and the core's
+# edge, and five more around each focus.
+SPARE_COLUMNS       := 12
+SPARE_ROWS          := 9
+SPARE_FOCUS         := u_probe.u_in.* u_ring.*
+SPARE_RING_RADIUS   := 9
+SPARE_REACH_X       := 4.32
+SPARE_REACH_Y       := 1.62
+SPARE_EDGE_MARGIN   := 10
+export SPARE_COLUMNS SPARE_ROWS SPARE_FOCUS SPARE_RING_RADIUS SPARE_REACH_X SPARE_REACH_Y SPARE_EDGE_MARGIN
+SPARE_LIMIT := 30m
+
+.PHONY: base
+base: $(BASE_DEF) $(BASE_GDS)
+
+STAMP_FILES_spares = flow/spares.tcl flow/change.mk flow/backend.mk flow/settings.mk $(FINAL_DB) $(KIT_RC) $(KIT_ROUTE)
+$(BUILD)/stamps/spares.sha: $(FINAL_DB)
+$(SPARE_DB): $(BUILD)/stamps/spares.sha
+	mkdir -p $(BASE_DIR)
+	SPARE_START_DB=$(FINAL_DB) SPARE_DB=$@ REPORT_DIR=$(BASE_DIR)/reports \
+		$(call stage_run,$(SPARE_LIMIT)) flow/spares.tcl 2>&1 | tee $(BASE_DIR)/1_spares.log || { rm -f $@; exit 1; }
+
+# fill, final database, DEF, netlist and timing, as for the released block
+STAMP_FILES_base_finish = flow/finish.tcl flow/change.mk $(CONSTRAINT_FILES) $(SPARE_DB) $(KIT_RC) $(KIT_RCX)
+$(BUILD)/stamps/base_finish.sha: $(SPARE_DB)
+$(BASE_DB) $(BASE_DEF) $(BASE_NETLIST) $(BASE_SPEF) &: $(BUILD)/stamps/base_finish.sha
+	ECO_DB=$(SPARE_DB) FINAL_DB=$(BASE_DB) FINAL_DEF=$(BASE_DEF) FINAL_NETLIST=$(BASE_NETLIST) FINAL_SPEF=$(BASE_SPEF) \
+		REPORT_DIR=$(BASE_DIR)/reports $(call stage_run,$(FINISH_LIMIT)) flow/finish.tcl 2>&1 | tee $(BASE_DIR)/2_final.log \
+		|| { rm -f $(BASE_DB) $(BASE_DEF) $(BASE_NETLIST) $(BASE_SPEF); exit 1; }
+
+# GDS of a routed DEF: its wiring with the cells' layouts, as for the released block
+merge_gds = klayout -b -r flow/merge_gds.py -rd def_file=$(1) -rd out_file=$(2) -rd layer_map=$(LAYER_MAP) \
+	-rd lefs="$(KIT_TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" -rd empty="$(EMPTY_CELLS)" \
+	-rd reserved_pitch=$(RESERVED_PITCH) -rd reserved_offset=$(RESERVED_OFFSET)
+
+STAMP_FILES_base_gds = flow/merge_gds.py flow/change.mk $(BASE_DEF) $(KIT_TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS) $(LAYER_MAP)
+$(BUILD)/stamps/base_gds.sha: $(BASE_DEF)
+$(BASE_GDS): $(BUILD)/stamps/base_gds.sha
+	$(call merge_gds,$(BASE_DEF),$@) 2>&1 | tee $(BASE_DIR)/gds.log || { rm -f $@; exit 1; }
