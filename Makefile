@@ -25,6 +25,18 @@ SHIFT_SDC := constraints/$(LEVEL)_shift.sdc
 CONSTRAINT_FILES := $(sort $(FUNC_SDC) $(SHIFT_SDC) $(foreach part,func shift common scan period,constraints/isernia_$(part).sdc))
 RTL       := $(shell python3 -c 'import json;print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 export LEVEL
+
+# release 1.2: the changed RTL, bench and model are the committed ones with
+# the patches of eco/ applied to a copy, which both levels share
+ECO_SRC       := build/eco/src
+ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES   := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv tests/reset_x/*.sv)) model/isernia_model.py
+ECO_APPLIED   := $(ECO_SRC)/applied
+ECO_DESIGN    := designs/$(LEVEL)_eco.json
+ECO_FUNC_SDC  := constraints/$(LEVEL)_eco_func.sdc
+ECO_RTL       := $(shell python3 -c 'import json;print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+ECO_CONFIG    := signoff/$(LEVEL)_eco.toml
+BASE_CONFIG   := signoff/$(LEVEL)_base.toml
 STAMP       := scripts/stamp.sh
 
 .PHONY: all help

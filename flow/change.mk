@@ -2,18 +2,6 @@
 # change of STATUS[13] and the cut probe batch made on the base in metal only;
 # read after flow/backend.mk
 
-# The changed RTL, bench and model are the committed ones with the patches of
-# eco/ applied to a copy, which both levels share.
-ECO_SRC       := build/eco/src
-ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES   := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv tests/reset_x/*.sv)) model/isernia_model.py
-ECO_APPLIED   := $(ECO_SRC)/applied
-ECO_DESIGN    := designs/$(LEVEL)_eco.json
-ECO_FUNC_SDC  := constraints/$(LEVEL)_eco_func.sdc
-ECO_RTL       := $(shell python3 -c 'import json;print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
-ECO_CONFIG    := signoff/$(LEVEL)_eco.toml
-BASE_CONFIG   := signoff/$(LEVEL)_base.toml
-
 .PHONY: eco-source eco-function
 eco-source: $(ECO_APPLIED)
 
@@ -85,3 +73,51 @@ STAMP_FILES_base_gds = flow/merge_gds.py flow/change.mk $(BASE_DEF) $(KIT_TECH_L
 $(BUILD)/stamps/base_gds.sha: $(BASE_DEF)
 $(BASE_GDS): $(BUILD)/stamps/base_gds.sha
 	$(call merge_gds,$(BASE_DEF),$@) 2>&1 | tee $(BASE_DIR)/gds.log || { rm -f $@; exit 1; }
+
+# the change: a patch derived from the netlist of the changed RTL and made on
+# the base's spares in metal only
+CHANGE_DIR       := $(BUILD)/change
+CHANGE_PATCH     := $(CHANGE_DIR)/patch.tcl
+CHANGE_PATCH_DB  := $(CHANGE_DIR)/1_patch.odb
+CHANGE_DB        := $(CHANGE_DIR)/final.odb
+CHANGE_DEF       := $(CHANGE_DIR)/final.def
+CHANGE_NETLIST   := $(CHANGE_DIR)/final.v
+CHANGE_SPEF      := $(CHANGE_DIR)/final.spef
+CHANGE_GDS       := $(CHANGE_DIR)/final.gds
+CHANGE_MODE_SDCS := func $(ECO_FUNC_SDC) shift $(SHIFT_SDC)
+CHANGE_LIMIT     := 30m
+
+# the touched nets are routed on M2 to M4, below the base's M5 to M7
+CHANGE_ROUTING_LAYERS := M2-M4
+export CHANGE_ROUTING_LAYERS
+
+.PHONY: change
+change: $(CHANGE_DEF) $(CHANGE_GDS)
+
+STAMP_FILES_change_patch = flow/eco_patch.py $(BASE_NETLIST) $(BASE_DEF) $(CHANGE_SYNTH_NETLIST)
+$(BUILD)/stamps/change_patch.sha: $(BASE_NETLIST) $(BASE_DEF) $(CHANGE_SYNTH_NETLIST)
+$(CHANGE_PATCH): $(BUILD)/stamps/change_patch.sha
+	mkdir -p $(CHANGE_DIR)
+	python3 flow/eco_patch.py $(BASE_NETLIST) $(BASE_DEF) $(CHANGE_SYNTH_NETLIST) $@ $(CHANGE_DIR)/patch.log \
+		$(SLOW_LIBS) > $(CHANGE_DIR)/1_patch_derive.log 2>&1 || { tail -n 20 $(CHANGE_DIR)/1_patch_derive.log; rm -f $@; exit 1; }
+	cat $(CHANGE_DIR)/patch.log
+
+STAMP_FILES_change_route = flow/change.tcl flow/change.mk $(CHANGE_PATCH) $(BASE_DB) $(KIT_RC) $(KIT_ROUTE)
+$(BUILD)/stamps/change_route.sha: $(CHANGE_PATCH) $(BASE_DB)
+$(CHANGE_PATCH_DB): $(BUILD)/stamps/change_route.sha
+	BASE_DB=$(BASE_DB) PATCH_TCL=$(CHANGE_PATCH) PATCH_DB=$@ REPORT_DIR=$(CHANGE_DIR)/reports MODE_SDCS="$(CHANGE_MODE_SDCS)" \
+		$(call stage_run,$(CHANGE_LIMIT)) flow/change.tcl 2>&1 | tee $(CHANGE_DIR)/2_route.log || { rm -f $@; exit 1; }
+
+STAMP_FILES_change_finish = flow/finish.tcl flow/change.mk $(ECO_FUNC_SDC) constraints/isernia_eco.sdc $(CONSTRAINT_FILES) \
+	$(CHANGE_PATCH_DB) $(KIT_RC) $(KIT_RCX)
+$(BUILD)/stamps/change_finish.sha: $(CHANGE_PATCH_DB)
+$(CHANGE_DB) $(CHANGE_DEF) $(CHANGE_NETLIST) $(CHANGE_SPEF) &: $(BUILD)/stamps/change_finish.sha
+	ECO_DB=$(CHANGE_PATCH_DB) FINAL_DB=$(CHANGE_DB) FINAL_DEF=$(CHANGE_DEF) FINAL_NETLIST=$(CHANGE_NETLIST) \
+		FINAL_SPEF=$(CHANGE_SPEF) MODE_SDCS="$(CHANGE_MODE_SDCS)" REPORT_DIR=$(CHANGE_DIR)/reports \
+		$(call stage_run,$(FINISH_LIMIT)) flow/finish.tcl 2>&1 | tee $(CHANGE_DIR)/3_final.log \
+		|| { rm -f $(CHANGE_DB) $(CHANGE_DEF) $(CHANGE_NETLIST) $(CHANGE_SPEF); exit 1; }
+
+STAMP_FILES_change_gds = flow/merge_gds.py flow/change.mk $(CHANGE_DEF) $(KIT_TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS) $(LAYER_MAP)
+$(BUILD)/stamps/change_gds.sha: $(CHANGE_DEF)
+$(CHANGE_GDS): $(BUILD)/stamps/change_gds.sha
+	$(call merge_gds,$(CHANGE_DEF),$@) 2>&1 | tee $(CHANGE_DIR)/gds.log || { rm -f $@; exit 1; }

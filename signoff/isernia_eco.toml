@@ -86,15 +86,15 @@ reason = "status copy, loaded in the core as ack rises and held until the ring h
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["rst_n", "ring_rst_n"]
-reason = "asynchronous reset pins, each synchronized into its own domain"
+from = ["ring_rst_n"]
+to = ["u_ring_active_sync.meta"]
+reason = "ring reset pin into the core clock, for the clear of the probe batch state"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["ring_rst_n"]
-to = ["u_ring_active_sync.meta"]
-reason = "ring reset pin into the core clock, for the clear of the probe batch state"
+from = ["rst_n", "ring_rst_n"]
+reason = "asynchronous reset pins, each synchronized into its own domain"
 
 [[mode]]
 name = "func"
