@@ -291,8 +291,9 @@ A start command takes effect in phase 0 or 5 once two conditions hold:
 
 * the configuration has reached the core, which happens within 32
   ``ring_clk`` cycles after both domains leave reset, and
-* the probe side is idle, which means that no probe batch is open and each
-  accepted probe beat has left as a result beat, or has been discarded.
+* the probe side is idle, which means that no probe batch is open (STATUS[13]
+  is 0) and each accepted probe beat has left as a result beat, or has been
+  discarded.
 
 While the start command waits, no build beat behind it is accepted. When it
 takes effect it copies the programmed key into the active key, adds one to
@@ -336,9 +337,11 @@ A probe beat carries four lanes. Lane i holds the code in
 not allowed, and such a lane is treated as empty. A beat whose four lanes are
 empty is a null beat, which is legal and can carry ``tlast`` alone.
 
-A probe batch runs from the first beat accepted after a core reset, after
-probing is enabled or after a beat with ``tlast``, up to and including the
-next beat with ``tlast`` set.
+A probe batch runs from the first beat accepted after power-up, after both
+resets or after a beat with ``tlast``, up to and including the next beat with
+``tlast`` set. Discarded beats count, and a core reset alone does not end a
+batch (section Core reset alone). A null beat with ``tlast`` is an empty batch,
+and it also ends a batch that is open. STATUS[13] is 1 while a batch is open.
 
 ``s_probe_tready`` is high only in two cases:
 
@@ -538,7 +541,12 @@ ERRORS[4] is set.
      - Load id, the number of start commands since the core reset, modulo 16
    * - [12]
      - Probing enabled
-   * - [15:13]
+   * - [13]
+     - Probe batch open. Set when a probe beat without ``tlast`` is accepted
+       and cleared when a beat with ``tlast`` is accepted, discarded beats
+       included. Kept through a core reset alone and cleared by both resets
+       (section Both resets)
+   * - [15:14]
      - Zero
 
 .. list-table::
@@ -582,7 +590,11 @@ Resets
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
 domain. Both are asynchronous at the pins and pass a two-stage synchronizer,
 so the reset inside a domain starts and ends at the second rising edge of
-its clock after the pin falls or rises. While a domain is in reset its ports
+its clock after the pin falls or rises. ``ring_rst_n`` also passes a second
+two-stage synchronizer into the ``clk`` domain (``u_ring_active_sync``), which
+serves only the clear of the probe batch state. Its two flip-flops have no
+reset, are not on a scan chain and are not bypassed by ``test_mode``, so they
+follow the pin whenever ``clk`` runs. While a domain is in reset its ports
 accept no transfer. ``s_build_tready``, ``s_probe_tready`` and
 ``m_result_tvalid`` are low during a core reset, ``ring_out_valid`` is low
 during a ring reset, and ``ring_in_valid`` is ignored.
@@ -632,13 +644,18 @@ Core reset alone
   round after the reset, because the core closes the first round without
   taking the key and partition.
 
-A probe batch cut by a core reset must be finished by the sender, up to its
-``tlast``, before the start command of the next load is sent, and the next
-batch must begin after that start command. The block discards the rest of
-the cut batch, and the start command waits for its ``tlast``. A start command
-that was already waiting on the build stream when the reset came must be
-withdrawn by the sender and sent again after the cut batch has ended, because
-otherwise the rest of that batch is answered from the new load.
+A probe batch cut by a core reset stays open, and STATUS[13] stays 1 through
+the reset. Its remaining beats are accepted and discarded with no result
+beat, and the next start command waits until the batch's ``tlast`` has been
+accepted. This holds also for a start command that was already waiting on the
+build stream when the reset came. No beat of a cut batch is answered from the
+next load.
+
+The sender must finish a cut batch, either with its remaining beats or with
+an empty batch (one null beat with ``tlast``). A sender that never finishes
+it holds the start command, and every build beat behind it, for as long as
+the batch stays open, with ``s_build_tready`` low. Software can read
+STATUS[13] to find such a batch.
 
 A start command may overtake the first beat of a probe batch. Such a batch is
 then answered wholly from the new load, never partly from each, and its rows
@@ -664,13 +681,28 @@ Ring reset alone
   that a clear written to CONTROL in the 32 ``ring_clk`` cycles before the
   ring reset may or may not take effect.
 * Status registers read zero until the first round after the ring reset.
+* The probe side is not affected. An open probe batch stays open, its beats
+  are answered as before, and STATUS[13] shows it again from the first round
+  after the ring reset. A start command that waits for the batch keeps
+  waiting for its ``tlast``.
 
 Both resets
 ~~~~~~~~~~~
 
-When both pins are low, each for at least its minimum length, the block
-returns to its state after power-up, and the two pins may rise in either
-order.
+When both pins are low, each for at least its minimum length and both
+together for at least two ``clk`` cycles, the block returns to its state
+after power-up, and the two pins may rise in either order.
+
+The overlap is needed by the probe batch state, which is cleared only at a
+rising edge of ``clk`` at which the core reset and the ring reset, as
+synchronized into the ``clk`` domain, are both active. The second cycle
+covers one synchronizer resolving an edge later than the other. This applies
+at power-up too, where the batch state is unknown until it is cleared. After
+a power-up with the core reset alone, or with resets that do not overlap,
+STATUS[13] and the wait of a start command on the probe side are undefined.
+With a shorter overlap the rest of the block is reset as described, but an
+open batch can stay open. The rest of a batch that both resets cut is taken
+as a new batch.
 
 Requests that meet
 ------------------
@@ -728,8 +760,13 @@ Requests that meet
        the current one, which the start command then waits for, or the new
        one. The load id in its rows shows which
    * - Probe beats of a batch cut by a core reset
-     - They are accepted and discarded with no result beat until the start
-       command, which waits for the batch's ``tlast``
+     - They are accepted and discarded with no result beat. The start command
+       waits for the batch's ``tlast``, also one that was waiting when the
+       reset came
+   * - A ring reset while a probe batch is open
+     - The batch continues and its beats are answered from the current load
+   * - Both resets while a probe batch is open
+     - The batch is closed, so the next start command does not wait for it
    * - A write of 1 to CONTROL[0] and a new error or drop at the same time
      - The order is free. The new event's bit and count are either kept or
        cleared
