@@ -314,7 +314,7 @@
 +    wait_started();
 +    wait_loaded();
 +
-+    // sent, total and order of each cut; 5 of 6 leaves only the tlast beat
++    // beats sent, beats in all and order of each cut, where 5 of 6 leaves only the tlast beat
 +    for (int step = 0; step < 6; step++) begin
 +      int sent [6] = '{1, 3, 5, 3, 3, 2};
 +      int total [6] = '{4, 6, 6, 6, 6, 5};
