@@ -45,7 +45,7 @@ all: gds
 help:
 	@echo "make test      the checks that CI runs"
 	@echo "make place     synthesis, floorplan, grid and global placement"
-	@echo "make signoff   the whole flow to GDS and the sign-off run"
+	@echo "make signoff   the whole flow to GDS, the base with spares, the change in metal and their sign-off runs"
 	@echo "                LEVEL=isernia_1200 selects the speed grade, built in build/isernia_1200"
 	@echo "make model     the protocol models (not part of CI)"
 
@@ -72,7 +72,8 @@ CI_CHECKS      := lock,design,bench,mutants,coverage
 
 test:
 	LOG_DIR=$(BUILD)/logs scripts/run_tests.sh check-function check-reset-x check-reset-x-bad place equiv early \
-		check-floorplan check-scan-shift check-scan-shift-bad check-layout-targets-bad grade-function grade-early
+		check-floorplan check-scan-shift check-scan-shift-bad check-layout-targets-bad grade-function grade-early \
+		eco-function check-reset-x-eco check-cut-batch check-cut-batch-bad grade-eco
 
 # The speed grade shares the RTL and the bench, so CI runs its bench at the
 # grade's period and its early check on its synthesized netlist.
@@ -83,6 +84,11 @@ grade-function:
 grade-early:
 	$(MAKE) --no-print-directory LEVEL=isernia_1200 early-synth
 
+# the changed RTL and bench of release 1.2 at the grade's period
+.PHONY: grade-eco
+grade-eco:
+	$(MAKE) --no-print-directory LEVEL=isernia_1200 eco-function check-cut-batch check-cut-batch-bad CI_CHECKS=lock,design,bench
+
 early-synth: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(BUILD)/signoff/early
 
@@ -92,8 +98,17 @@ check-function: $(KIT_FILES)
 early: $(BUILD)/layout/placed.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(BUILD)/signoff/early
 
-# the whole flow to GDS, the sign-off run and the project's own checks
+# Release 1.2: release 1.1's flow to GDS, the base with its spares and the
+# change in metal, each signed off with the project's own checks. The hand-off
+# views and pictures are the change's.
 signoff:
+	LOG_DIR=$(BUILD)/logs scripts/run_tests.sh signoff-base-run check-reset-x base-scan-shift base-layout-targets \
+		base-hold-wire-share signoff-change-run check-reset-x-eco check-cut-batch check-cut-batch-bad \
+		change-scan-shift change-layout-targets change-hold-wire-share change-views change-pictures
+
+# release 1.1's layout alone, signed off as it was released
+.PHONY: signoff-release-1.1
+signoff-release-1.1:
 	LOG_DIR=$(BUILD)/logs scripts/run_tests.sh signoff-run check-reset-x check-scan-shift-final check-layout-targets hold-wire-share views model-compare pictures
 
 signoff-run: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)

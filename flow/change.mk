@@ -121,3 +121,62 @@ STAMP_FILES_change_gds = flow/merge_gds.py flow/change.mk $(CHANGE_DEF) $(KIT_TE
 $(BUILD)/stamps/change_gds.sha: $(CHANGE_DEF)
 $(CHANGE_GDS): $(BUILD)/stamps/change_gds.sha
 	$(call merge_gds,$(CHANGE_DEF),$@) 2>&1 | tee $(CHANGE_DIR)/gds.log || { rm -f $@; exit 1; }
+
+# sign-off of release 1.2: the base and the change, each with the project's
+# own checks; the hand-off views and pictures come from the change
+BASE_CHECKS   := $(BASE_DIR)/checks
+CHANGE_CHECKS := $(CHANGE_DIR)/checks
+
+.PHONY: signoff-base-run signoff-change-run
+signoff-base-run: $(BASE_DEF) $(BASE_GDS) $(SYNTH_NETLIST)
+	signoff run $(BASE_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+
+signoff-change-run: $(CHANGE_DEF) $(CHANGE_GDS) $(CHANGE_SYNTH_NETLIST) $(ECO_APPLIED)
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+
+.PHONY: base-scan-shift base-layout-targets base-hold-wire-share
+base-scan-shift: $(BASE_NETLIST)
+	$(VERDICT) scan-shift $(SCAN_DIR)/base.log "$(call SCAN_RUN,$(BASE_NETLIST),base)"
+
+base-layout-targets: $(BASE_DEF) $(SYNTH_NETLIST) $(KIT_TECH_LEF)
+	scripts/verdict.sh layout-targets $(BASE_CHECKS)/layout_targets.log \
+		"$(call TARGETS_RUN,$(BASE_DEF),$(SYNTH_NETLIST),$(BASE_CHECKS)/track_count.txt)"
+
+base-hold-wire-share: $(BASE_NETLIST) $(BASE_SPEF)
+	$(MAKE) --no-print-directory hold-wire-share HOLD_NETLIST=$(BASE_NETLIST) HOLD_SPEF=$(BASE_SPEF) CHECK_DIR=$(BASE_CHECKS)
+
+.PHONY: change-scan-shift change-layout-targets change-hold-wire-share change-views change-pictures
+change-scan-shift: $(CHANGE_NETLIST)
+	$(VERDICT) scan-shift $(SCAN_DIR)/change.log "$(call SCAN_RUN,$(CHANGE_NETLIST),change)"
+
+change-layout-targets: $(CHANGE_DEF) $(CHANGE_SYNTH_NETLIST) $(KIT_TECH_LEF)
+	scripts/verdict.sh layout-targets $(CHANGE_CHECKS)/layout_targets.log \
+		"$(call TARGETS_RUN,$(CHANGE_DEF),$(CHANGE_SYNTH_NETLIST),$(CHANGE_CHECKS)/track_count.txt)"
+
+change-hold-wire-share: $(CHANGE_NETLIST) $(CHANGE_SPEF)
+	$(MAKE) --no-print-directory hold-wire-share HOLD_NETLIST=$(CHANGE_NETLIST) HOLD_SPEF=$(CHANGE_SPEF) \
+		CHECK_DIR=$(CHANGE_CHECKS) MODE_SDCS="$(CHANGE_MODE_SDCS)"
+
+# the hand-off views of release 1.2, and the timing model against the block
+change-views: $(CHANGE_DB) $(CHANGE_NETLIST) $(CHANGE_SPEF) $(CHANGE_GDS)
+	$(MAKE) --no-print-directory views model-compare FINAL_DB=$(CHANGE_DB) FINAL_NETLIST=$(CHANGE_NETLIST) \
+		FINAL_SPEF=$(CHANGE_SPEF) FINAL_GDS=$(CHANGE_GDS) FINAL_DEF=$(CHANGE_DEF) VIEWS=$(CHANGE_DIR)/views \
+		FLOW_SDC=$(ECO_FUNC_SDC) MODE_SDCS="$(CHANGE_MODE_SDCS)"
+
+# the routed block, and the spares, taken ones marked
+change-pictures: $(CHANGE_DIR)/final.png $(CHANGE_DIR)/spares.png
+
+$(CHANGE_DIR)/final.png: $(CHANGE_DEF) flow/picture_block.py
+	klayout -zz -r flow/picture_block.py -rd def_file=$(CHANGE_DEF) -rd out_file=$@ -rd width=640 \
+		-rd lefs="$(KIT_TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd macros="$(MACRO_MASTERS)" \
+		-rd skip="$(FILL_CELLS) $(TAP_CELL)" -rd pin_layers="$(SIDE_PIN_LAYER) $(SOUTH_PIN_LAYER)" \
+		> $(CHANGE_DIR)/final_picture.log 2>&1 || { tail -n 20 $(CHANGE_DIR)/final_picture.log; exit 1; }
+	test -s $@
+
+$(CHANGE_DIR)/spares.png: $(CHANGE_DEF) $(CHANGE_PATCH) flow/picture_block.py
+	klayout -zz -r flow/picture_block.py -rd def_file=$(CHANGE_DEF) -rd out_file=$@ -rd width=640 \
+		-rd lefs="$(KIT_TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd macros="$(MACRO_MASTERS)" \
+		-rd skip="$(FILL_CELLS) $(TAP_CELL)" -rd pin_layers="$(SIDE_PIN_LAYER) $(SOUTH_PIN_LAYER)" \
+		-rd marked="spare_* u_ring_active_sync.*" \
+		> $(CHANGE_DIR)/spares_picture.log 2>&1 || { tail -n 20 $(CHANGE_DIR)/spares_picture.log; exit 1; }
+	test -s $@

@@ -1,3 +1,4 @@
+import fnmatch
 import re
 import sys
 
@@ -48,6 +49,7 @@ styles = {
     "streams": (0x6ad96a, 0x6ad96a, True),
     "results": (0xffa040, 0xffa040, True),
     "control": (0x40d0ff, 0x40d0ff, True),
+    "marked": (0xffe040, 0xffe040, True),
 }
 picture = pya.Layout()
 picture.dbu = block.dbu
@@ -55,7 +57,10 @@ canvas = picture.create_cell(top.name)
 layers = {name: picture.layer(number + 1, 0, name) for number, name in enumerate(styles)}
 canvas.shapes(layers["die"]).insert(die)
 
-# standard cells and macros by their outlines
+# standard cells and macros by their outlines; marked cells are drawn a
+# micron larger, so that single cells show at this scale
+marked_patterns = globals().get("marked", "").split()
+grown = round(1.0 / picture.dbu)
 skipped = set(skip.split())
 masters = set(macros.split())
 found = []
@@ -68,6 +73,8 @@ for instance in top.each_inst():
     if master in masters:
         found.append((instance.property(1), box))
         canvas.shapes(layers["macros"]).insert(box)
+    elif any(fnmatch.fnmatchcase(instance.property(1) or "", pattern) for pattern in marked_patterns):
+        canvas.shapes(layers["marked"]).insert(box.enlarged(grown, grown))
     else:
         canvas.shapes(layers["cells"]).insert(box)
         cells += 1
