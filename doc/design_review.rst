@@ -11,6 +11,9 @@ RV1 to RV5 come from a reading of the signed-off repository (documents,
 constraints, flow, run records and the layout picture, with nothing run).
 SG1 to SG5 come from a review of the speed grade's plan by a reader given
 the requirements, that plan, its locked limits and the released block.
+EC1 and EC2 come from a review of the metal-only change of release 1.2 by a
+reader given the requirements, the change's plan and the released block
+(RTL, documents and netlists, read only).
 Each row gives the failing case, its
 severity, the fix or the reason for none, and the run that covers it. Bench
 runs are named by their ``+test`` argument, and layout runs are recorded in
@@ -271,14 +274,16 @@ runs/. A row is closed once its covering run has passed; the status names the ru
        remaining beats be answered from the next dictionary, and a batch
        presented just before the reset is lost.
      - serious
-     - Partly fixed. Discarded beats keep the batch open, so a start command
-       waits for the interrupted batch's ``tlast`` once any of its beats has
-       arrived. Rows answered by the wrong load carry that load's id in
-       bits [79:76], so the aggregator can detect them. A batch presented
-       before a core reset is lost, as every row in flight is, and must be
-       sent again after the next start command.
-     - ``core_reset``
-     - partly fixed; the sender rule remains
+     - Fixed in release 1.2 (EC1). ``batch_open`` holds through a core
+       reset alone, so the start command waits for the cut batch's
+       ``tlast`` in hardware, and STATUS[13] shows the open batch. A batch
+       presented before a core reset is still lost, as every row in flight
+       is, and must be sent again after the next start command.
+     - ``core_reset`` of the changed bench at 943 and 833 ps, and
+       ``make check-cut-batch-bad``, which fails on release 1.1's RTL
+       (29 mismatches, the first a start command taken while the cut batch
+       is open)
+     - closed (release 1.2, runs/11_release_1_2.rst)
    * - RV1
      - The README picture drew the M6 and M7 wiring over everything, so
        neither the ten macros nor the west-to-east data flow could be read
@@ -405,3 +410,41 @@ runs/. A row is closed once its covering run has passed; the status names the ru
      - the locked bench's ``core_reset``, ``resets`` and ``ring_reset``
        runs at 833 ps
      - closed (run 9)
+   * - EC1
+     - A first plan made STATUS[13] a copy of ``batch_open``. A core reset
+       that cuts a batch after 3 of 6 beats clears ``batch_open``, the first
+       status round reads 0, the start command is taken, and beats 3 to 5
+       are answered from the new load. The flag reads 1 only when the
+       hardware already waits, and a cut batch with only its ``tlast`` left
+       never shows at all.
+     - serious
+     - ``batch_open`` holds through a core reset alone and is cleared only
+       by a reset of both domains, with ``ring_rst_n`` brought into the
+       core clock by ``u_ring_active_sync``. The start command waits for
+       the cut batch's ``tlast`` through the probe-idle term, and STATUS[13]
+       shows ``batch_open``.
+     - ``core_reset`` (cuts after 1, 3 and 5 of 6 beats, start command
+       before and after the rest, an empty batch, STATUS[13] read in each,
+       a reset between batches, the first beat after the reset),
+       ``ring_reset`` (ring reset alone in mid-batch), ``resets`` (both
+       resets in mid-batch), ``make check-reset-x-eco`` (both resets at
+       power-up, four-state), at 943 and 833 ps
+     - closed (release 1.2, runs/11_release_1_2.rst)
+   * - EC2
+     - The first plan assumed that synthesis had removed the constant status
+       registers and asked for new flip-flops named as the RTL's. The
+       released netlists keep ``u_ring.up_status[13]`` with its D tied low
+       and ``u_ring.status_shadow[13]``, so a spare renamed
+       ``u_ring.up_status[13]`` collides with it. ``batch_open``'s scan
+       flip-flop has only an inverted output.
+     - serious
+     - The change uses the existing status registers. ``up_status[13]``'s
+       D is cut from its tie cell and driven from ``batch_open``'s QN
+       through a spare inverter. The new cells are the synchronizer's two
+       spare flip-flops, one spare inverter between them and one spare
+       AND-OR gate on ``batch_open``'s reset term. The patch is derived from
+       the netlist of the changed RTL by flow/eco_patch.py.
+     - the change stage's log of spares taken and nets changed, ``equiv``
+       of the changed layout against the netlist of the changed RTL, and
+       ``frozen`` against the base
+     - closed (release 1.2, runs/11_release_1_2.rst)

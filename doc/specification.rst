@@ -1070,6 +1070,114 @@ The grade's power and drop are estimates on the same terms as ``isernia``'s
 edge-fed drop grows with the current, so the open item of section Supply
 feed holds for the grade too.
 
+Release 1.2: spare cells and a change in metal
+----------------------------------------------
+
+Release 1.2 makes one functional change, the cut probe batch held through a
+core reset and shown in STATUS[13] (doc/interface.rst), on both levels as a
+block owner does after tape-out: in metal only, on base layers that were
+already fixed. Release 1.1 holds no spare cells, so the release first gives
+each level a base with spares, and then makes the change on that base.
+
+The RTL and the layout scripts of release 1.1 are kept as they are, so that
+``make`` still builds release 1.1's routed block. The change to the RTL, the
+bench, the model and the four-state bench stands as patches in eco/, which
+``make`` applies to a copy in build/eco/src. That copy is synthesized with
+the level's own script and settings, and its netlist is the reference of
+the change.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares give later fixes gates and flip-flops that can be wired in metal
+alone. They are placed into release 1.1's routed block by flow/spares.tcl.
+Each cluster holds two flip-flops (``DFFHQNx1``, without scan), two NAND2,
+two NOR2, two inverters, one AO21 and one BUFx2, all RVT, and one tie cell
+(``TIELOx1``) that holds every input low, clock pins included, since the
+clock tree is already built. Outputs are left open.
+
+Clusters stand on an even grid of 12 by 9 sites over the core and on five
+more sites around each of two focuses, the probe input's registers
+(``u_probe.u_in``) and the ring node (``u_ring``), where changes to the probe
+protocol and the status are most likely. A site is dropped if its cluster
+would reach into a macro's halo, a channel between banks or the 10 um next
+to the core's edge, where the port buffers stand, or would overlap another
+cluster. Each spare takes the run of fill cells nearest its cluster's centre
+that is wide enough, widest cells first, and the fill under it is removed.
+Every other cell keeps its place, taps included. Only the new tie nets are
+routed, and the rows are then filled again.
+
+Spares are named ``spare_NN_KIND`` (for example ``spare_41_dff0``), so they
+are counted apart from the function's cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells, tie cells included
+     - Function cells
+     - Share
+   * - ``isernia``
+     - 46
+     - 506
+     - 49,237
+     - 1.03%
+   * - ``isernia_1200``
+     - 45
+     - 495
+     - 49,309
+     - 1.00%
+
+runs/spares_isernia.png shows where they stand. Each base is signed off in
+full, with its frozen check against release 1.1's routed block (placement,
+pins and outline).
+
+The change
+~~~~~~~~~~
+
+flow/eco_patch.py derives the patch. It simulates the base netlist and the
+netlist of the changed RTL on the same random words for every port, register
+and macro output, with registers paired by name, and finds the registers
+whose next state differs and those that are new. At both levels these are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Change
+     - Cells
+   * - ``u_probe.u_in.batch_open``
+     - the reset input of the gate that forms its next state is ANDed with
+       the synchronized ring reset
+     - one spare AO21 (B held low)
+   * - ``u_ring.up_status[13]``
+     - D is cut from its tie cell and driven from ``batch_open``'s QN
+     - one spare inverter
+   * - ``u_ring_active_sync.meta`` and ``.q``
+     - new, a two-stage synchronizer of ``ring_rst_n`` into ``clk``
+     - two spare flip-flops and one spare inverter between them
+
+The edit on ``batch_open``'s cone is found by trying each gate input of the
+cone, nearest first, with a two-input AND or OR of its net and the new
+register's output, until the patched cone equals the changed netlist's.
+Where several nets of the base carry the function that a new cell needs, one
+wired only below M5 is taken first, even through an extra inverter. Each new
+cell takes the nearest free spare of its kind. A chain such as the
+synchronizer is kept together, and a cell that must tap a net wired on M5 to
+M7 goes close to one of that net's pins. The synchronizer's flip-flops take the
+RTL's register names, so the constraints, the crossing entry and the
+equivalence check find them. Their clock pins join the nearest leaf of the
+core clock tree that is wired below M5. They are not on a scan chain.
+
+flow/change.tcl applies the patch to the base's routed database. Nets whose
+wiring lies on M1 to M4 lose their wires and are routed again on M2 to M4.
+Nets wired on M5 to M7 keep their wires, and the router mends them from what
+is left. Every cell keeps its place, fill and taps included, and M5 to M7
+with their vias stay those of the base (runs/11_release_1_2.rst gives the
+three routing attempts that led to this). The new crossing is bound in
+constraints/isernia_eco.sdc like the other reset crossings.
+
 Reference model results
 -----------------------
 
@@ -1119,3 +1227,7 @@ margin was raised from 10 to 15 ps (section Corners and extraction). Release
 Release 1.1 adds the speed grade ``isernia_1200`` (section Speed grade
 isernia_1200) with no change to the RTL, and fixes the core at the frozen
 outline for both levels. ``isernia``'s layout stays that of release 1.0.
+
+Release 1.2 changes the function in metal only, on a base with spare cells
+(section Release 1.2: spare cells and a change in metal). The RTL of the
+repository stays that of release 1.1, and the change is a patch in eco/.

@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Derive a metal-only patch from the netlist of the changed RTL.
-
-usage: eco_patch.py BASE_NETLIST BASE_DEF NEW_NETLIST OUT_TCL OUT_LOG LIBERTY...
-
-Registers are paired by name. Every net of both netlists is simulated on the
-same random words for ports, register values and macro outputs, so that the
-registers whose next state differs, and the new ones, are found. Each change
-is then mapped onto the nearest spare cells of the base, and the patch is
-written as database commands.
-"""
+"""usage: eco_patch.py BASE_NETLIST BASE_DEF NEW_NETLIST OUT_TCL OUT_LOG LIBERTY..."""
 
 import gzip
 import random
@@ -380,6 +371,10 @@ def main():
             return place_of(base_sim.driver[net][0])
         return None
 
+    def pin_places(net):
+        return [place_of(name) for name, (cell_name, pins) in base.instances.items()
+                if net in pins.values() and name in places]
+
     def loads(net):
         result = []
         for name, (cell_name, pins) in base.instances.items():
@@ -413,21 +408,30 @@ def main():
         register_output[name] = None
 
     def source_for(word, near):
-        """A source that carries word: a base net, a new register's output, or an inverter of either."""
-        candidates = by_word.get(word, [])
-        if candidates:
-            best = min(candidates, key=lambda net: distance(driver_place(net), near))
-            return ("net", best), 0
+        """A source that carries word: a base net, a new register's output, or an inverter of either.
+
+        Nets wired only below M5 come first, even through an inverter, so that
+        the base's upper layers need no new tap.
+        """
         complement = ~word & MASK
+        exact = by_word.get(word, [])
+        inverted = by_word.get(complement, [])
+        nearest = lambda nets: min(nets, key=lambda net: distance(driver_place(net), near))
+        low_exact = [net for net in exact if not upper(net)]
+        low_inverted = [net for net in inverted if not upper(net)]
+        if low_exact:
+            return ("net", nearest(low_exact)), 0
+        if low_inverted:
+            return add_cell("inv", {"A": ("net", nearest(low_inverted))}), 1
         for name in added:
             if words.get("reg:" + name) == word:
                 return add_cell("inv", {"A": ("qn", name)}), 1
             if words.get("reg:" + name) == complement:
                 return ("qn", name), 0
-        candidates = by_word.get(complement, [])
-        if candidates:
-            best = min(candidates, key=lambda net: distance(driver_place(net), near))
-            return add_cell("inv", {"A": ("net", best)}), 1
+        if exact:
+            return ("net", nearest(exact)), 0
+        if inverted:
+            return add_cell("inv", {"A": ("net", nearest(inverted))}), 1
         raise SystemExit("eco_patch: no signal of the base or of a new register carries a needed function")
 
     def distance(a, b):
@@ -487,13 +491,17 @@ def main():
         if not found:
             raise SystemExit(f"eco_patch: no single gate in the fan-in of {name} takes the change")
         gate, pin, net, form, register, inverted = found
+        # the gate's other input may come from any net that carries the same
+        # function, one wired below M5 first
+        same = [net] + [other for other in by_word.get(base_sim.net(net), []) if other != net]
+        tap = min(same, key=lambda other: (upper(other), distance(driver_place(other), place_of(gate))))
         other = ("qn", register) if inverted else add_cell("inv", {"A": ("qn", register)})
         if form == "and":
-            gate_source = add_cell("ao21", {"A1": ("net", net), "A2": other, "B": ("low", None)}, anchor=place_of(gate))
+            gate_source = add_cell("ao21", {"A1": ("net", tap), "A2": other, "B": ("low", None)}, anchor=place_of(gate))
         else:
-            gate_source = add_cell("ao21", {"A1": ("net", net), "A2": ("net", net), "B": other}, anchor=place_of(gate))
+            gate_source = add_cell("ao21", {"A1": ("net", tap), "A2": ("net", tap), "B": other}, anchor=place_of(gate))
         rewires.append((gate, pin, net, gate_source))
-        log(f"{name}: {gate}/{pin} on {net} becomes {form.upper()}({net}, {'!' if inverted else ''}{register})")
+        log(f"{name}: {gate}/{pin} on {net} becomes {form.upper()}({tap}, {'!' if inverted else ''}{register})")
 
     # the added registers, with their data and clock as in the changed netlist
     for name in added:
@@ -570,13 +578,6 @@ def main():
                     if source and source[0] == "qn" and entry["rename"] == source[1]:
                         points.append(place_of(taken[other["label"]]))
             return (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
-        # A cell that taps a net wired on M5 to M7 goes beside that net's
-        # driver, where the net's own wiring is low, so that the tap needs no
-        # new via up to M5.
-        if not entry["anchor"]:
-            for source in entry["inputs"].values():
-                if source and source[0] == "net" and upper(source[1]) and driver_place(source[1]):
-                    return driver_place(source[1])
         points = []
         if entry["anchor"]:
             points.append(entry["anchor"])
@@ -634,10 +635,23 @@ def main():
         entry, anchor = scored[0]
         if linked(entry):
             anchor = anchor_of(entry, new_only=True)
+        # A cell that taps a net wired on M5 to M7 goes close to one of that
+        # net's pins, where the net's own wiring comes down to M1, so that the
+        # tap needs no new via up to M5. Nearness to such a pin counts three
+        # times as much as nearness to the cell's anchor.
+        taps = [point for source in entry["inputs"].values()
+                if source and source[0] == "net" and upper(source[1])
+                for point in pin_places(source[1])]
         choices = free[entry["kind"]]
         if not choices:
             raise SystemExit(f"eco_patch: no spare {entry['kind']} left")
-        best = min(choices, key=lambda name: distance(place_of(name), anchor))
+
+        def cost(name):
+            point = place_of(name)
+            near_tap = min((distance(point, tap) for tap in taps), default=0)
+            return 3 * near_tap + distance(point, anchor)
+
+        best = min(choices, key=cost)
         choices.remove(best)
         taken[entry["label"]] = best
         pending.remove(entry)
