@@ -576,3 +576,23 @@ block does. Every other port agrees within 6 ps. On the optimistic side, the
 model's latest clock-to-output of ``m_result_tvalid`` is 2.0 ps shorter than
 the flat block's at SS (1.0 ps at TT), so the chip should keep 2 ps of that
 output's budget in hand.
+
+Release 1.2
+-----------
+
+Release 1.2 changes the function in metal only, at both levels. The pins,
+outline, macros, grid, reserved tracks and every layer from M5 up are those
+of release 1.1, so the abstract's pins and blockages and the chip's straps
+are unchanged. Its views are built by ``make signoff`` (or
+``make change-views``) into build/change/views, and build/isernia_1200/change/views
+for the grade, with the names of release 1.1.
+
+The chip sees two changes. STATUS[13] shows a probe batch that is still open,
+and a batch cut by a core reset alone stays open, so the next start command
+waits for its ``tlast`` (an empty batch, one null beat with ``tlast``, closes
+it). At power-up both reset pins must be low together for at least two
+``clk`` cycles (doc/interface.rst, section Resets), which the chip's reset
+sequence must guarantee. ``ring_rst_n`` now also reaches a synchronizer in
+the ``clk`` domain, whose first stage is bound like the other reset inputs.
+The exported constraints of each mode are those of release 1.1, whose
+bound on every path from ``ring_rst_n`` already covers it.
