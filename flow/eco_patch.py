@@ -392,6 +392,19 @@ def main():
             continue
         by_word[base_sim.net(net)].append(net)
 
+    # Random words alone can take a rare term for zero (a wide AND of
+    # window flags, say), so a net stands for a function only if it also
+    # depends on exactly the same registers and ports.
+    support_cache = {}
+
+    def base_support_of(net):
+        if net not in support_cache:
+            support_cache[net] = support(base_sim, net)
+        return support_cache[net]
+
+    def same_function(candidates, keys):
+        return [net for net in candidates if base_support_of(net) == keys]
+
     # new cells: kind, name, inputs {pin: source}, output pin, output net
     # A source is ("net", NAME) of the base or ("new", CELL) for the output of a new cell.
     new_cells = []
@@ -407,15 +420,15 @@ def main():
     for name in added:
         register_output[name] = None
 
-    def source_for(word, near):
+    def source_for(word, near, keys):
         """A source that carries word: a base net, a new register's output, or an inverter of either.
 
         Nets wired only below M5 come first, even through an inverter, so that
         the base's upper layers need no new tap.
         """
         complement = ~word & MASK
-        exact = by_word.get(word, [])
-        inverted = by_word.get(complement, [])
+        exact = same_function(by_word.get(word, []), keys)
+        inverted = same_function(by_word.get(complement, []), keys)
         nearest = lambda nets: min(nets, key=lambda net: distance(driver_place(net), near))
         low_exact = [net for net in exact if not upper(net)]
         low_inverted = [net for net in inverted if not upper(net)]
@@ -451,7 +464,7 @@ def main():
         new_support = support(new_sim, new.instances[name][1][data_pin])
         fresh = sorted(key for key in new_support - base_support)
         if not base_support:
-            source, _ = source_for(target, here)
+            source, _ = source_for(target, here, new_support)
             rewires.append((name, data_pin, data_net, source))
             log(f"{name}/{data_pin}: constant in the base, driven from the changed netlist's function")
             continue
@@ -493,7 +506,8 @@ def main():
         gate, pin, net, form, register, inverted = found
         # the gate's other input may come from any net that carries the same
         # function, one wired below M5 first
-        same = [net] + [other for other in by_word.get(base_sim.net(net), []) if other != net]
+        same = [net] + [other for other in same_function(by_word.get(base_sim.net(net), []), base_support_of(net))
+                        if other != net]
         tap = min(same, key=lambda other: (upper(other), distance(driver_place(other), place_of(gate))))
         other = ("qn", register) if inverted else add_cell("inv", {"A": ("qn", register)})
         if form == "and":
@@ -519,7 +533,8 @@ def main():
     for name in added:
         label = register_output[name][1]
         entry = next(cell for cell in new_cells if cell["label"] == label)
-        source, _ = source_for(register_output[name + "#word"], None)
+        source, _ = source_for(register_output[name + "#word"], None,
+                               support(new_sim, new_sim.registers[name][1]["D"]))
         entry["inputs"]["D"] = source
 
     # clock leaves: nets that reach the clock port through buffers alone

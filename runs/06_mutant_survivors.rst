@@ -49,3 +49,10 @@ never by a change to the design.
 
 The five that remain are above the bars, and none is a miss of the
 sign-off.
+
+At the speed grade's 0.833 ns a sixth mutant survived in release 1.1,
+``rtl/ring_node.sv:250`` with ``first_round`` inverted. The bench of release
+1.2 catches it at both periods with a case of the ``resets`` run in which
+``ring_rst_n`` falls 0 to 3 ``clk`` cycles before ``rst_n`` rises, so that
+the first handshake round carries a stale key (runs/11_release_1_2.rst). The
+five above survive in release 1.2 too.

@@ -145,13 +145,36 @@ area the standard-cell area without the macros.
      - 0
      - 7,586
      - 10_release_1_1.rst
+   * - 14
+     - ``isernia`` release 1.2, ``make signoff`` from a clean checkout of
+       6c20601: base and change each SIGNOFF PASS, release run of the change
+       PASS; release 1.1's block rebuilt byte for byte
+     - +57.7
+     - 0
+     - +12.3
+     - none (only the touched nets were routed)
+     - 0
+     - 7,637
+     - 11_release_1_2.rst
+   * - 15
+     - ``isernia_1200`` release 1.2, ``make LEVEL=isernia_1200 signoff``
+       from the same clone at 82f8856: base SIGNOFF PASS; change SIGNOFF FAIL (equiv, rtl and gatesim on ``batch_open``), patch corrected after the run
+     - +34.2 (base)
+     - 0
+     - +10.5 (base)
+     - none (only the touched nets were routed)
+     - 0
+     - 7,641 (base)
+     - 11_release_1_2.rst
 
-Runs 8 to 11 and 13 are timed at 0.833 ns. Run 8 is the sign-off command's timing
+Runs 8 to 11, 13 and 15 are timed at 0.833 ns. Run 8 is the sign-off command's timing
 alone, so its hold and overflow are those of the released layout.
 
 The window depth was set from the first synthesis (01_window_depth.rst).
 runs/signoff.csv holds the figures that the sign-off command recorded in
-run 6 for ``isernia`` and in run 11 for ``isernia_1200``. runs/layout.png and
-runs/grid.png are the pictures of run 6's routed block, and
-runs/layout_isernia_1200.png that of run 11, each drawn by ``make pictures``
-in its run.
+run 6 for ``isernia``, in run 11 for ``isernia_1200``, and in runs 14 and 15
+for the bases and changes of release 1.2. runs/layout.png and
+runs/spares_isernia.png are the pictures of run 14's change, and
+runs/layout_isernia_1200.png that of run 15's, each drawn by ``make signoff``
+in its run. runs/grid.png is that of run 6, whose M6 and M7 wiring release
+1.2 keeps.
