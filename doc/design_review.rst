@@ -447,4 +447,6 @@ runs/. A row is closed once its covering run has passed; the status names the ru
      - the change stage's log of spares taken and nets changed, ``equiv``
        of the changed layout against the netlist of the changed RTL, and
        ``frozen`` against the base
-     - closed (release 1.2, runs/11_release_1_2.rst)
+     - closed at ``isernia`` (run 14); open at ``isernia_1200``, whose run 15
+       failed equiv on ``batch_open`` and whose corrected patch has passed
+       the frozen and equivalence checks alone (runs/11_release_1_2.rst)
