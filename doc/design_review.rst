@@ -447,6 +447,6 @@ runs/. A row is closed once its covering run has passed; the status names the ru
      - the change stage's log of spares taken and nets changed, ``equiv``
        of the changed layout against the netlist of the changed RTL, and
        ``frozen`` against the base
-     - closed at ``isernia`` (run 14); open at ``isernia_1200``, whose run 15
-       failed equiv on ``batch_open`` and whose corrected patch has passed
-       the frozen and equivalence checks alone (runs/11_release_1_2.rst)
+     - closed at both levels (runs 16 and 17, runs/11_release_1_2.rst);
+       run 15 had failed equiv at ``isernia_1200`` on ``batch_open``
+       before the patch rule asked for equal support

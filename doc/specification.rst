@@ -1129,7 +1129,8 @@ are counted apart from the function's cells:
      - 49,309
      - 1.00%
 
-runs/spares_isernia.png shows where they stand. Each base is signed off in
+runs/spares_isernia.png and runs/spares_isernia_1200.png show where they
+stand. Each base is signed off in
 full, with its frozen check against release 1.1's routed block (placement,
 pins and outline).
 

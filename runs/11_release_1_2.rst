@@ -5,7 +5,8 @@ Release 1.2 gives both levels spare cells on release 1.1's routed block (the
 base) and then makes the change of STATUS[13] and the cut probe batch in
 metal only on that base (doc/specification.rst, section Release 1.2). This
 record gives the change's routing attempts, the clean-checkout runs of both
-levels and the mutant that had survived at 833 ps.
+levels (runs 14 and 15, and runs 16 and 17 from the commit that both levels
+are released from) and the mutant that had survived at 833 ps.
 
 Holding M5 to M7
 ----------------
@@ -56,7 +57,7 @@ M5 up changes at either level.
 Clean-checkout runs
 -------------------
 
-Both levels were built and signed off in one fresh clone, with an empty
+In runs 14 and 15, both levels were built and signed off in one fresh clone, with an empty
 build folder and an empty HOME, on 8 threads pinned to eight cores, one
 whole sign-off at a time: ``isernia`` at commit 6c20601, and
 ``isernia_1200`` after the clone was brought to commit 82f8856, which
@@ -123,12 +124,108 @@ equal. The patch now takes a net for a function only if it also depends on
 exactly the same registers and ports. With that rule ``isernia``'s patch is
 byte for byte the same, and the grade's AO21 taps ``_14496_``, the reset
 net's own source ahead of its buffer. The new grade patch passed
-``--only frozen,equiv`` (14 nets rerouted, M5 to M7 unchanged); its whole
-sign-off and release run were not made in this release, and the failing
-checks stand in signoff/pending.
+``--only frozen,equiv`` (14 nets rerouted, M5 to M7 unchanged), and its
+whole sign-off is run 16.
+
+Runs 16 and 17: release 1.2 from one commit
+-------------------------------------------
+
+Runs 16 and 17 build and sign off both levels from commit a2d929a, each in
+a fresh clone of its own with an empty build folder and an empty HOME, on 8
+threads pinned to eight cores, one whole sign-off at a time. Commit a2d929a
+differs from 82f8856 in the patch rule of commit 04724f7 and in documents,
+and takes the grade's three pending rows out, since the sign-off command
+fails a pending row under which nothing fails (seen with a probe row on the
+design check: "nothing fails under the pending row ...: remove the row").
+
+Run 16, isernia_1200
+~~~~~~~~~~~~~~~~~~~~
+
+``make LEVEL=isernia_1200 THREADS=8 SIGNOFF_ARGS=--record signoff`` took
+2,983 s and passed all 14 of its steps. Release 1.1's routed block was
+rebuilt byte for byte (MD5 969a6981a7ddcd16ee2a7c658e2dbce1). The base gave
+the figures of run 15::
+
+  figures: ... synth_cells=42022 ... cell_area_um2=7641 wire_length_um=4.1887e+05 power_mw=100.61 period_ns=0.833 setup_slack_ns=0.034165 hold_slack_ns=0.010472 ...
+  SIGNOFF PASS isernia_1200_base: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its frozen check against release 1.1 counted 495 cells added, none moved,
+removed or resized, and 106 nets rerouted. The change signed off::
+
+  PASS  frozen       8 of 8 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  crossings    10 of 10 items passed
+  figures: ... synth_cells=41906 ... cell_area_um2=7641 wire_length_um=4.1902e+05 power_mw=100.61 period_ns=0.833 setup_slack_ns=0.034081 hold_slack_ns=0.010472 ...
+  SIGNOFF PASS isernia_1200_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check against the base passed base layers, pins, outline and
+each of M5, V5, M6, V6 and M7 with 0 changes; it counts 2 cells added and 2
+removed (the two spare flip-flops under their register names), none moved
+or resized, and 14 nets rerouted. V4, which the frozen check does not
+list, was read apart: the base and change DEFs of runs 16 and 17 hold the
+same VIA45 vias at the same positions (56,457 at the grade, 48,637 at
+``isernia``), by a one-off reading that is not a project check. Equivalence proved 8,989 of 8,989
+registers' next states, 381 of 381 outputs and 810 of 810 macro inputs
+equal to the netlist of the changed RTL, and the crossings check found the
+new reset crossing (``reset/ring_rst_n``, 1 crossing). The change took
+``spare_14_dff0`` and ``spare_14_dff1`` for the synchronizer,
+``spare_14_inv0``, ``spare_14_inv1`` and ``spare_15_inv1``, and
+``spare_14_ao0`` on ``batch_open``'s reset term. The worst setup path at SS
+is ``s_build_tvalid`` to ``u_load.u_build_in.ready`` (+34.1 ps), and the
+worst hold at FF is ``u_load.u_build_in.port_data[2]`` into
+``u_bitmap_ram[1]`` (+10.5 ps), the same endpoints as in the base.
+
+The project's checks passed on both layouts: ``reset-x`` on release 1.1's
+RTL and the changed RTL, ``cut-batch`` on the changed RTL and, where it
+must fail, on release 1.1's, ``scan-shift``, ``layout-targets`` (SLVT 2.4%,
+1,190 of 49,818 cells; 0 of 951 reserved M7 tracks hit),
+``hold-wire-share`` (a best-case wire corner takes at most 6.00 ps on the
+base and 5.55 ps on the change, within the 15 ps margin), the hand-off
+views with the timing model against the flat block, and the pictures. The
+release run took 1,028 s::
+
+  PASS  lock         1 of 1 items passed
+  PASS  record       18 of 18 items passed
+  SIGNOFF PASS isernia_1200_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Run 17, isernia
+~~~~~~~~~~~~~~~
+
+``make LEVEL=isernia THREADS=8 SIGNOFF_ARGS=--record signoff`` took
+2,714 s and passed all 14 of its steps. Release 1.1's routed block was
+rebuilt byte for byte (MD5 03871f358423250f1147f17224037116), and the
+change's final DEF is byte for byte that of run 14 (MD5
+b17ef63a87bc1421bc9241da2bb9f644), so every figure of run 14 stands::
+
+  figures: ... synth_cells=41678 ... cell_area_um2=7636.9 wire_length_um=3.6362e+05 power_mw=88.009 period_ns=0.943 setup_slack_ns=0.056375 hold_slack_ns=0.012329 ...
+  SIGNOFF PASS isernia_base: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  figures: ... synth_cells=41863 ... cell_area_um2=7636.9 wire_length_um=3.6375e+05 power_mw=88.012 period_ns=0.943 setup_slack_ns=0.057732 hold_slack_ns=0.012328 ...
+  SIGNOFF PASS isernia_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The base's frozen check counted 506 cells added, none moved, removed or
+resized, and 93 nets rerouted; the change's counted 2 cells added and 2
+removed (the renamed spare flip-flops), none moved or resized, 13 nets
+rerouted, and 0 changes on the base layers, pins, outline, M5, V5, M6, V6
+and M7. The change took ``spare_41_dff0`` and ``spare_41_dff1``,
+``spare_41_inv0``, ``spare_41_inv1`` and ``spare_41_ao0``. The worst setup
+path at SS is ``s_build_tdata[2]`` to ``u_load.u_build_in.hold``
+(+57.7 ps), and the worst hold at FF ends on ``u_ring.up_status[13]``'s
+scan input (+12.3 ps), both as in the base. Every project check passed,
+the hand-off views and their timing model against the flat block included
+(SLVT 0.7%, 370 of 49,757 cells; a best-case wire corner takes at most
+9.61 ps of hold on the base and 10.32 ps on the change). The release run
+took 942 s::
+
+  PASS  lock         1 of 1 items passed
+  PASS  record       18 of 18 items passed
+  SIGNOFF PASS isernia_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 
 Figures
 -------
+
+Release 1.1's columns come from runs 12 and 13, and the bases and changes
+from runs 17 (``isernia``) and 16 (``isernia_1200``), both at commit a2d929a.
 
 .. list-table::
    :header-rows: 1
@@ -146,14 +243,14 @@ Figures
      - +57.7
      - +33.6
      - +34.2
-     - not signed off
+     - +34.1
    * - Hold slack at FF (ps)
      - +12.3
      - +12.3
      - +12.3
      - +10.5
      - +10.5
-     - not signed off
+     - +10.5
    * - Cells (function and spares, without fill and taps)
      - 49,251
      - 49,757
@@ -167,21 +264,21 @@ Figures
      - 363,747
      - 418,588
      - 418,875
-     - not signed off
+     - 419,017
    * - Power at TT (mW, estimate)
      - 88.0
      - 88.0
      - 88.0
      - 100.6
      - 100.6
-     - not signed off
+     - 100.6
    * - Static IR drop (estimate)
      - 0.89%
      - 0.89%
      - 0.89%
      - 1.02%
      - 1.02%
-     - not signed off
+     - 1.02%
 
 Mutants
 -------

@@ -166,15 +166,38 @@ area the standard-cell area without the macros.
      - 0
      - 7,641 (base)
      - 11_release_1_2.rst
+   * - 16
+     - ``isernia_1200`` release 1.2, ``make LEVEL=isernia_1200 signoff``
+       from a fresh clone at a2d929a: base and change SIGNOFF PASS, every
+       project check passing; release run SIGNOFF PASS
+     - +34.1
+     - 0
+     - +10.5
+     - none (only the touched nets were routed)
+     - 0
+     - 7,641
+     - 11_release_1_2.rst
+   * - 17
+     - ``isernia`` release 1.2, ``make signoff`` from a fresh clone at
+       a2d929a: base and change SIGNOFF PASS, every project check passing,
+       the change's DEF that of run 14; release run SIGNOFF PASS
+     - +57.7
+     - 0
+     - +12.3
+     - none (only the touched nets were routed)
+     - 0
+     - 7,637
+     - 11_release_1_2.rst
 
-Runs 8 to 11, 13 and 15 are timed at 0.833 ns. Run 8 is the sign-off command's timing
+Runs 8 to 11, 13, 15 and 16 are timed at 0.833 ns. Run 8 is the sign-off command's timing
 alone, so its hold and overflow are those of the released layout.
 
 The window depth was set from the first synthesis (01_window_depth.rst).
 runs/signoff.csv holds the figures that the sign-off command recorded in
-run 6 for ``isernia``, in run 11 for ``isernia_1200``, and in runs 14 and 15
-for the bases and changes of release 1.2. runs/layout.png and
-runs/spares_isernia.png are the pictures of run 14's change, and
-runs/layout_isernia_1200.png that of run 15's, each drawn by ``make signoff``
-in its run. runs/grid.png is that of run 6, whose M6 and M7 wiring release
+run 6 for ``isernia``, in run 11 for ``isernia_1200``, and in runs 16 and 17
+for the bases and changes of release 1.2 (runs 14 and 15 recorded the same
+figures, but for the grade's change, which failed in run 15).
+runs/layout.png and runs/spares_isernia.png are the pictures of run 17's
+change, and runs/layout_isernia_1200.png and runs/spares_isernia_1200.png
+those of run 16's, each drawn by ``make signoff`` in its run. runs/grid.png is that of run 6, whose M6 and M7 wiring release
 1.2 keeps.

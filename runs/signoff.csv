@@ -47,6 +47,22 @@ isernia_1200_base,setup_slack_ns,0.034165
 isernia_1200_base,synth_cells,42022
 isernia_1200_base,timed_endpoints,47006
 isernia_1200_base,wire_length_um,418875
+isernia_1200_eco,bench_hot_codes_per_cycle,4
+isernia_1200_eco,bench_probe_latency_cycles,8
+isernia_1200_eco,bench_uniform_codes_per_cycle,3.241
+isernia_1200_eco,cell_area_um2,7640.97
+isernia_1200_eco,core_area_um2,25404.2
+isernia_1200_eco,die_area_um2,26808.5
+isernia_1200_eco,excepted_endpoints,6512
+isernia_1200_eco,exceptions,21
+isernia_1200_eco,hold_slack_ns,0.010472
+isernia_1200_eco,max_delays_ns,6.833
+isernia_1200_eco,period_ns,0.833
+isernia_1200_eco,power_mw,100.613
+isernia_1200_eco,setup_slack_ns,0.034081
+isernia_1200_eco,synth_cells,41906
+isernia_1200_eco,timed_endpoints,47012
+isernia_1200_eco,wire_length_um,419017
 isernia_base,bench_hot_codes_per_cycle,4
 isernia_base,bench_probe_latency_cycles,8
 isernia_base,bench_uniform_codes_per_cycle,3.241

@@ -22,27 +22,26 @@ streams entering on the west and the results leaving on the east. The spare
 clusters are marked in runs/spares_isernia.png and the M6 and M7 grid is
 drawn in runs/grid.png (unchanged since release 1.0, since the change keeps
 every layer from M5 up). The pictures are drawn by `make signoff` from the
-final DEF of run 14.
+final DEF of run 17 (`isernia`) and run 16 (`isernia_1200`).
 
 ## Targets and results
 
 The figures of release 1.2 come from the whole `make signoff` of each level
-from one clean clone with an empty HOME, `isernia` at commit 6c20601 (run 14)
-and `isernia_1200` at commit 82f8856 (run 15), recorded in runs/signoff.csv
-and runs/11_release_1_2.rst, and from the project's own checks in those runs.
-The two commits differ only in the make rules of the hand-off views of
-release 1.2 and in documents.
+from commit a2d929a, each in a fresh clone with an empty build folder and an
+empty HOME: `isernia` in run 17 and `isernia_1200` in run 16, recorded in
+runs/signoff.csv and runs/11_release_1_2.rst, and from the project's own
+checks in those runs.
 Release 1.1's figures come from runs 12 and 13. Each level is one flat
 layout, so the sign-off command's timing of the flat block is the flat
 timing.
 
-| Target | Specification | `isernia` 1.2 | `isernia` 1.1 | `isernia_1200` 1.2 base (change open) | `isernia_1200` 1.1 |
+| Target | Specification | `isernia` 1.2 | `isernia` 1.1 | `isernia_1200` 1.2 | `isernia_1200` 1.1 |
 |---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 30 ps setup and 8 ps hold uncertainty | 943 ps (`isernia`), 833 ps (`isernia_1200`) | setup +57.7 ps, hold +12.3 ps | +57.9 ps, +12.3 ps | setup +34.2 ps, hold +10.5 ps | +33.6 ps, +10.5 ps |
+| Core clock at SS, 0.63 V, 100 C, 30 ps setup and 8 ps hold uncertainty | 943 ps (`isernia`), 833 ps (`isernia_1200`) | setup +57.7 ps, hold +12.3 ps | +57.9 ps, +12.3 ps | setup +34.1 ps, hold +10.5 ps | +33.6 ps, +10.5 ps |
 | Probe latency without bank conflicts | at most 10 cycles | 8 cycles | 8 | 8 cycles | 8 |
 | Uniform random codes | at least 3 codes per cycle | 3.24 | 3.24 | 3.24 | 3.24 |
 | Single hot code | 4 codes per cycle | 4.00 | 4.00 | 4.00 | 4.00 |
-| Size | about 50,000 placed cells, at most 100,000 | 49,237 function cells and 506 spares, 41,863 synthesized | 49,251, 41,678 | 49,309 and 495 spares, 42,022 synthesized | 49,323, 42,022 |
+| Size | about 50,000 placed cells, at most 100,000 | 49,237 function cells and 506 spares, 41,863 synthesized | 49,251, 41,678 | 49,309 function cells and 495 spares, 41,906 synthesized | 49,323, 42,022 |
 | Outline | die at most 26,809 um2, 1.25:1 | 182.52 x 146.88 um (26,808.5 um2) | same | same | same |
 | Pins | streams west, results east, ring south; the grade keeps `isernia`'s pins | 627 of 627 on their edge, unchanged | same | the same 627 positions, unchanged | same |
 | Layers | M1 to M7 only | no shape above M7 | same | no shape above M7 | same |
@@ -62,42 +61,44 @@ The change against its base, from the frozen check of each level:
 | Spare cells in the base (clusters) | 506 (46) | 495 (45) |
 | Spares taken | 2 flip-flops, 2 inverters, 1 AO21 | 2 flip-flops, 3 inverters, 1 AO21 |
 | Cells added, removed, moved, resized | 0 (the two spare flip-flops, renamed as the RTL's registers, count once as added and once as removed), 0, 0 | the same |
-| Nets rerouted | 13 | 14 (the corrected patch, frozen and equivalence checks alone) |
-| Masks changed | M1 to M4 and their vias; M5, M6, M7 and V4 to V6 unchanged | the same |
+| Nets rerouted | 13 | 14 |
+| Masks changed | M1 to M4 and V1 to V3; M5 to M7 with V5 and V6 unchanged by the frozen check, and V4 unchanged by a comparison of its via positions in the two DEFs (not a sign-off item) | the same |
 
 ![spare cells: the clusters in yellow over the routed block](runs/spares_isernia.png)
 
 ![routed speed grade: the same macros and pins, its own cell placement](runs/layout_isernia_1200.png)
 
-The speed grade's routed block (release 1.1; its base and change differ by
-the spares) has the macros, pins and grid of `isernia` and its own placement
-of cells.
+The speed grade's routed block of release 1.2 (run 16) has the macros, pins
+and grid of `isernia` and its own placement of cells. Its spares are marked
+in runs/spares_isernia_1200.png.
 
 ## Status
 
-Release 1.2 is signed off at `isernia` and not yet at `isernia_1200`.
-From one clean clone with an empty HOME, `make signoff SIGNOFF_ARGS=--record`
-signed off `isernia`'s base and change (run 14): SIGNOFF PASS isernia_base,
-29 passed, and SIGNOFF PASS isernia_eco, 29 passed, and its release run gave
-SIGNOFF PASS isernia_eco, 30 passed. Every project check of run 14 passed,
-but for the hand-off views, whose rule in commit 6c20601 stopped; with the
-rule of commit 82f8856 they were built again in the same build and passed,
-with the timing model against the flat block. At `isernia_1200` (run 15) the
-base passed (SIGNOFF PASS isernia_1200_base, 29 passed), but the change
-failed equiv, rtl and gatesim on `batch_open`: the patch had tapped a net
-that random words alone had shown equal to the reset, and which holds a
-rare AND term besides. The patch now also asks for equal support, and the
-new patch of the grade passes the frozen and equivalence checks
-(`--only frozen,equiv`); its whole sign-off has not been run yet. The
-three checks are no longer listed as pending, since the sign-off command
-fails a pending row under which nothing fails, and the whole run is to
-decide them. `isernia`'s patch is the same with this
-rule. The grade's picture in runs/ is still that of release 1.1.
+Release 1.2 is signed off at both levels from commit a2d929a. From a fresh
+clone each, with an empty build folder and an empty HOME, one whole
+sign-off at a time, `make signoff SIGNOFF_ARGS=--record` built release
+1.1's routed block, the base and the change and signed off the base and the
+change with every project check:
+
+- `isernia` (run 17): SIGNOFF PASS isernia_base, 29 passed, and SIGNOFF
+  PASS isernia_eco, 29 passed; the release run gave SIGNOFF PASS
+  isernia_eco, 30 passed.
+- `isernia_1200` (run 16): SIGNOFF PASS isernia_1200_base, 29 passed, and
+  SIGNOFF PASS isernia_1200_eco, 29 passed; the release run gave SIGNOFF
+  PASS isernia_1200_eco, 30 passed.
+
 The frozen check of each base against release 1.1's routed block
 (placement, pins, outline) and of each change against its base (base
-layers, pins, outline, and the layers M5 to M7 with their vias) passed. The
-repository's RTL stays that of release 1.1 (commit 29ac56d), and the change
-is the patch eco/rtl.patch. The grade's change is the only open item of release 1.2.
+layers, pins, outline, and the layers M5 to M7 with their vias) passed at
+both levels. No check is listed as pending. The repository's RTL stays
+that of release 1.1 (commit 29ac56d), and the change is the patch
+eco/rtl.patch.
+
+An earlier whole run of the grade (run 15, commit 82f8856) failed equiv,
+rtl and gatesim on `batch_open`: the patch had tapped a net that random
+words alone had shown equal to the reset, and which holds a rare AND term
+besides. The patch now also asks for equal support (commit 04724f7), which
+leaves `isernia`'s patch as it was.
 
 Closed: the RTL of every unit and its testbench, the reference and protocol
 models, the constraints of both modes and both levels, the seven-layer stack
@@ -162,18 +163,15 @@ Open and known weak points:
 ## Release 1.2
 
 Release 1.2 makes the change of finding D5 in metal only, on a base with
-spare cells, at both levels, and is the commit that adds this section; it is
-signed off at `isernia` only. Its flow, constraints,
-patches and sign-off configurations are those of commit 82f8856, from which
-`isernia_1200` was run; `isernia` was run from 6c20601, which differs only in
-the make rules of release 1.2's hand-off views, and its views were built
-again with those of 82f8856. The release commit adds only documents and run
-records. `make signoff` builds release 1.1's routed block with the
-release 1.1 scripts (its final DEF is byte for byte that of release 1.1 at
-both levels), places the spares into it (`make base`), derives the patch
-from the netlist of the changed RTL and makes it on the base's spares
-(`make change`), and signs off the base and the change with the project's
-own checks. The change:
+spare cells, at both levels, and is the commit that adds this section. Its
+flow, constraints, patches and sign-off configurations are those of commit
+a2d929a, from which both levels were run (runs 16 and 17); the release
+commit adds only documents, run records and pictures. `make signoff` builds
+release 1.1's routed block with the release 1.1 scripts (its final DEF is
+byte for byte that of release 1.1 at both levels), places the spares into
+it (`make base`), derives the patch from the netlist of the changed RTL and
+makes it on the base's spares (`make change`), and signs off the base and
+the change with the project's own checks. The change:
 
 - `batch_open` holds through a core reset alone and is cleared only by a
   reset of both domains, with `ring_rst_n` brought into the core clock by a
@@ -193,12 +191,17 @@ the grade, and reroutes only the touched nets on M2 to M4, so the grid, the
 reserved tracks and the M5 to M7 masks are those of the base. Three routing
 attempts led there (runs/11_release_1_2.rst).
 
-- `make signoff SIGNOFF_ARGS=--record` (run 14): SIGNOFF PASS, 29 passed for the base,
-  SIGNOFF PASS, 29 passed for the change, every project check passing; the release run: SIGNOFF PASS isernia_eco, 30 passed.
-- `make LEVEL=isernia_1200 signoff SIGNOFF_ARGS=--record` (run 15): SIGNOFF
-  PASS isernia_1200_base, 29 passed; the change failed equiv, rtl and
-  gatesim (SIGNOFF FAIL isernia_1200_eco, 26 passed), and its release run was
-  not made. The grade's change of release 1.2 is open (see Status).
+- `make signoff SIGNOFF_ARGS=--record` (run 17): SIGNOFF PASS isernia_base,
+  29 passed, and SIGNOFF PASS isernia_eco, 29 passed, every project check
+  passing; the release run: SIGNOFF PASS isernia_eco, 30 passed.
+- `make LEVEL=isernia_1200 signoff SIGNOFF_ARGS=--record` (run 16): SIGNOFF
+  PASS isernia_1200_base, 29 passed, and SIGNOFF PASS isernia_1200_eco, 29
+  passed, every project check passing; the release run: SIGNOFF PASS
+  isernia_1200_eco, 30 passed.
+
+Runs 14 and 15 (commits 6c20601 and 82f8856) came before: run 14 signed off
+`isernia` with the same layout, and run 15 failed the grade's change, as
+Status says.
 
 ## Release 1.1
 
