@@ -163,7 +163,7 @@ Open and known weak points:
 ## Release 1.2
 
 Release 1.2 makes the change of finding D5 in metal only, on a base with
-spare cells, at both levels, and is the commit that adds this section. Its
+spare cells, at both levels, and is commit 49d198b. Its
 flow, constraints, patches and sign-off configurations are those of commit
 a2d929a, from which both levels were run (runs 16 and 17); the release
 commit adds only documents, run records and pictures. `make signoff` builds
