@@ -5,10 +5,11 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 THREADS     ?= 8
 
-# levels: the released block isernia at 1.06 GHz and its speed grade
-# isernia_1200 at 1.20 GHz, built from the same RTL and scripts; each has its
-# own design file, which holds its clock period, its constraint entries, its
-# sign-off configuration and its build folder
+# levels: the released block isernia at 1.06 GHz, its speed grade
+# isernia_1200 at 1.20 GHz, built from the same RTL and scripts, and the
+# compact derivative isernia_compact, built from release 1.2's RTL on a
+# smaller outline; each has its own design file, which holds its clock period,
+# its constraint entries, its sign-off configuration and its build folder
 LEVEL ?= isernia
 ifeq ($(LEVEL),isernia)
 DESIGN_FILE := design.json
@@ -16,13 +17,19 @@ BUILD       ?= build
 else ifeq ($(LEVEL),isernia_1200)
 DESIGN_FILE := designs/isernia_1200.json
 BUILD       ?= build/isernia_1200
+else ifeq ($(LEVEL),isernia_compact)
+DESIGN_FILE := designs/isernia_compact.json
+BUILD       ?= build/isernia_compact
 else
-$(error LEVEL must be isernia or isernia_1200, not $(LEVEL))
+$(error LEVEL must be isernia, isernia_1200 or isernia_compact, not $(LEVEL))
 endif
 FUNC_SDC  := constraints/$(LEVEL)_func.sdc
 SHIFT_SDC := constraints/$(LEVEL)_shift.sdc
 # the level's constraint files, which the stages' stamps follow
 CONSTRAINT_FILES := $(sort $(FUNC_SDC) $(SHIFT_SDC) $(foreach part,func shift common scan period,constraints/isernia_$(part).sdc))
+ifeq ($(LEVEL),isernia_compact)
+CONSTRAINT_FILES += constraints/isernia_eco.sdc
+endif
 RTL       := $(shell python3 -c 'import json;print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 export LEVEL
 
@@ -34,9 +41,16 @@ ECO_SOURCES   := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv tests/reset_x
 ECO_APPLIED   := $(ECO_SRC)/applied
 ECO_DESIGN    := designs/$(LEVEL)_eco.json
 ECO_FUNC_SDC  := constraints/$(LEVEL)_eco_func.sdc
-ECO_RTL       := $(shell python3 -c 'import json;print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 ECO_CONFIG    := signoff/$(LEVEL)_eco.toml
 BASE_CONFIG   := signoff/$(LEVEL)_base.toml
+# The compact derivative is laid out from the changed RTL itself, so its own
+# files stand in for those of the change.
+ifeq ($(LEVEL),isernia_compact)
+ECO_DESIGN    := $(DESIGN_FILE)
+ECO_FUNC_SDC  := $(FUNC_SDC)
+ECO_CONFIG    := signoff/$(LEVEL).toml
+endif
+ECO_RTL       := $(shell python3 -c 'import json;print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 STAMP       := scripts/stamp.sh
 
 .PHONY: all help
@@ -62,6 +76,13 @@ include flow/change.mk
 include tools/sim.mk
 include scripts/checks.mk
 
+# the compact derivative's RTL is the changed copy, written before synthesis
+ifeq ($(LEVEL),isernia_compact)
+STAMP_FILES_synth += $(ECO_PATCHES) $(ECO_SOURCES)
+$(BUILD)/stamps/synth.sha: $(ECO_APPLIED)
+STAMP_FILES_place += flow/regions.tcl flow/spares_place.tcl flow/change.mk
+endif
+
 # sign-off runs; each partial run gets its own folder, since a run empties it
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 # extra options of the whole run, for example --record or --release
@@ -73,7 +94,8 @@ CI_CHECKS      := lock,design,bench,mutants,coverage
 test:
 	LOG_DIR=$(BUILD)/logs scripts/run_tests.sh check-function check-reset-x check-reset-x-bad place equiv early \
 		check-floorplan check-scan-shift check-scan-shift-bad check-layout-targets-bad grade-function grade-early \
-		eco-function check-reset-x-eco check-cut-batch check-cut-batch-bad grade-eco
+		eco-function check-reset-x-eco check-cut-batch check-cut-batch-bad grade-eco compact-function compact-early \
+		compact-floorplan
 
 # The speed grade shares the RTL and the bench, so CI runs its bench at the
 # grade's period and its early check on its synthesized netlist.
@@ -83,6 +105,18 @@ grade-function:
 
 grade-early:
 	$(MAKE) --no-print-directory LEVEL=isernia_1200 early-synth
+
+# The compact derivative runs the changed bench through its own design file,
+# its early check on the placed block, and the floorplan and scan targets.
+.PHONY: compact-function compact-early compact-floorplan
+compact-function:
+	$(MAKE) --no-print-directory LEVEL=isernia_compact check-function CI_CHECKS=lock,design
+
+compact-early:
+	$(MAKE) --no-print-directory LEVEL=isernia_compact early
+
+compact-floorplan:
+	$(MAKE) --no-print-directory LEVEL=isernia_compact check-floorplan
 
 # the changed RTL and bench of release 1.2 at the grade's period
 .PHONY: grade-eco
@@ -100,11 +134,18 @@ early: $(BUILD)/layout/placed.def
 
 # Release 1.2: release 1.1's flow to GDS, the base with its spares and the
 # change in metal, each signed off with the project's own checks. The hand-off
-# views and pictures are the change's.
+# views and pictures are the change's. The compact derivative is laid out
+# whole from the changed RTL, with its spares from the start.
+SIGNOFF_STEPS := signoff-base-run check-reset-x base-scan-shift base-layout-targets \
+	base-hold-wire-share signoff-change-run check-reset-x-eco check-cut-batch check-cut-batch-bad \
+	change-scan-shift change-layout-targets change-hold-wire-share change-views change-pictures
+ifeq ($(LEVEL),isernia_compact)
+SIGNOFF_STEPS := signoff-run check-reset-x-eco check-cut-batch check-scan-shift-final check-layout-targets \
+	hold-wire-share views model-compare pictures
+endif
+
 signoff:
-	LOG_DIR=$(BUILD)/logs scripts/run_tests.sh signoff-base-run check-reset-x base-scan-shift base-layout-targets \
-		base-hold-wire-share signoff-change-run check-reset-x-eco check-cut-batch check-cut-batch-bad \
-		change-scan-shift change-layout-targets change-hold-wire-share change-views change-pictures
+	LOG_DIR=$(BUILD)/logs scripts/run_tests.sh $(SIGNOFF_STEPS)
 
 # release 1.1's layout alone, signed off as it was released
 .PHONY: signoff-release-1.1
