@@ -43,6 +43,13 @@ SPARE_RING_RADIUS   := 9
 SPARE_REACH_X       := 4.32
 SPARE_REACH_Y       := 1.62
 SPARE_EDGE_MARGIN   := 10
+# The compact core keeps a larger share under macros, so its grid is finer
+# for about the same number of clusters.
+ifeq ($(LEVEL),isernia_compact)
+SPARE_COLUMNS       := 13
+SPARE_ROWS          := 10
+SPARE_EDGE_MARGIN   := 6
+endif
 export SPARE_COLUMNS SPARE_ROWS SPARE_FOCUS SPARE_RING_RADIUS SPARE_REACH_X SPARE_REACH_Y SPARE_EDGE_MARGIN
 SPARE_LIMIT := 30m
 

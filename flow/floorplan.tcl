@@ -39,6 +39,9 @@ puts [format "floorplan: core %.2f x %.2f um, utilization %.2f%%" $core_width $c
 if {$core_utilization > $::env(CORE_UTILIZATION_MAX)} {
   error "floorplan: utilization [format %.3f $core_utilization] is above $::env(CORE_UTILIZATION_MAX)"
 }
+if {$core_utilization < $::env(CORE_UTILIZATION_MIN)} {
+  error "floorplan: utilization [format %.3f $core_utilization] is below $::env(CORE_UTILIZATION_MIN)"
+}
 
 # die and rows
 set margin $::env(CORE_MARGIN)

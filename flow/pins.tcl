@@ -71,7 +71,8 @@ place_pin -pin_name rst_n -layer $::env(SOUTH_PIN_LAYER) -location [list [expr {
 
 # streams on the southern half of the west edge, results on the east edge,
 # ring and scan on the western half of the south edge
-set_io_pin_constraint -pin_names [ports_like {s_build_* s_probe_*}] -region left:2-[expr {$die_y / 2}]
+set stream_top [expr {$::env(STREAM_PIN_TOP) eq "" ? $die_y / 2 : $::env(STREAM_PIN_TOP)}]
+set_io_pin_constraint -pin_names [ports_like {s_build_* s_probe_*}] -region left:2-$stream_top
 set_io_pin_constraint -pin_names [ports_like {m_result_*}] -region right:2-[expr {$die_y - 2}]
 set_io_pin_constraint -pin_names [ports_like {ring_* scan_* test_mode}] -region bottom:2-[expr {$die_x / 2 - 4}]
 place_pins -hor_layers $::env(SIDE_PIN_LAYER) -ver_layers $::env(SOUTH_PIN_LAYER) -corner_avoidance 2

@@ -24,6 +24,11 @@ if {[llength $warnings] > 0} {
 source $::env(KIT_RC)
 source $::env(KIT_ROUTE)
 
+# units with a region of their own
+if {$::env(UNIT_REGIONS) ne ""} {
+  source $flow_dir/regions.tcl
+}
+
 # first placement, for the pins and the scan order
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 source $flow_dir/pins.tcl
@@ -157,6 +162,11 @@ while {[llength $tree_nets] > 0} {
 puts "place: scan_en tree of $tree_buffers buffers in $tree_depth levels, fanout at most $tree_fanout"
 if {$tree_fanout > $::env(SCAN_ENABLE_FANOUT)} {
   error "place: a net of the scan_en tree drives $tree_fanout loads"
+}
+
+# spare cells, where the level places them with the logic
+if {$::env(SPARES_IN_PLACE)} {
+  source $flow_dir/spares_place.tcl
 }
 
 # legal placement

@@ -28,11 +28,25 @@ endif
 # tracks, so that every macro edge lands on the M4 grid.
 CORE_WIDTH           := 178.20
 CORE_HEIGHT          := 142.56
+CORE_UTILIZATION_MIN := 0
 CORE_UTILIZATION_MAX := 0.51
 CORE_MARGIN      := 2.16
 BANK_CHANNEL     := 15.12
 EAST_STRIP       := 21.60
 MACRO_HALO       := 2.16
+
+# The compact derivative has a core of 58 by 58 steps, the 1.25:1 outline
+# nearest 65% starting utilization, held between 63% and 65%. Its bank
+# channels are 12 um, so that the free rows hold the placed cells at about
+# 71% on the mean.
+ifeq ($(LEVEL),isernia_compact)
+CORE_WIDTH           := 156.60
+CORE_HEIGHT          := 125.28
+CORE_UTILIZATION_MIN := 0.63
+CORE_UTILIZATION_MAX := 0.65
+BANK_CHANNEL         := 12.00
+EAST_STRIP           := 18.90
+endif
 TAP_DISTANCE     := 25
 RESERVED_PITCH   := 0.192
 RESERVED_OFFSET  := 0.016
@@ -42,6 +56,12 @@ RESERVED_OFFSET  := 0.016
 SIDE_PIN_LAYER  := M4
 SOUTH_PIN_LAYER := M5
 PIN_DEF         :=
+# top of the stream pins on the west edge, in um from the die's south edge;
+# empty for the southern half
+STREAM_PIN_TOP  :=
+ifeq ($(LEVEL),isernia_compact)
+STREAM_PIN_TOP  := 43.0
+endif
 ifeq ($(LEVEL),isernia_1200)
 PIN_DEF         := build/layout/placed.def
 endif
@@ -74,6 +94,15 @@ POWER_ACTIVITY     := 0.2
 
 # placement
 PLACE_DENSITY     := 0.62
+# units placed in a region of their own, as name and core box in um
+UNIT_REGIONS      :=
+# spare cells placed with the logic, before legalization
+SPARES_IN_PLACE   := 0
+ifeq ($(LEVEL),isernia_compact)
+PLACE_DENSITY     := 0.76
+UNIT_REGIONS      := u_load.u_hasher 35.64 10.80 83.16 47.52
+SPARES_IN_PLACE   := 1
+endif
 PORT_BUFFERS_HELD := 0
 ifeq ($(LEVEL),isernia_1200)
 PORT_BUFFERS_HELD := 1
