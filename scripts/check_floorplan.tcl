@@ -302,13 +302,23 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   }
   puts "check: chain $chain on $clock, $length registers"
 }
+# Spare flip-flops, with their clock tied low, stay off the chains.
 set registers 0
+set spares 0
 foreach inst [$block getInsts] {
   if {[regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]]} {
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {[string match spare_* [$inst getName]] && $clock_net ne "NULL" && [string match spare_*_low [$clock_net getName]]} {
+      incr spares
+      continue
+    }
     incr registers
   }
 }
 expect {$stitched == $registers} "$stitched of $registers registers are on a chain"
+if {$spares > 0} {
+  puts "check: $spares spare flip-flops with their clock tied, off the chains"
+}
 
 foreach failure $failures {
   puts "check: FAIL $failure"

@@ -1,5 +1,7 @@
-# the specification's targets
-set utilization_limit 0.51
+# the specification's targets; the level sets its bounds of the starting
+# utilization, which are at most 51% unless given
+set utilization_low [expr {[info exists ::env(UTILIZATION_MIN)] ? $::env(UTILIZATION_MIN) : 0}]
+set utilization_limit [expr {[info exists ::env(UTILIZATION_MAX)] ? $::env(UTILIZATION_MAX) : 0.51}]
 set aspect_target 1.25
 set aspect_tolerance 0.01
 set slvt_limit 0.32
@@ -208,10 +210,14 @@ if {[catch {
   }
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set utilization [expr {$area / $core_area}]
+  if {$utilization_low > 0} {
+    set bounds [format "%.0f%% to %.0f%%" [expr {100 * $utilization_low}] [expr {100 * $utilization_limit}]]
+  } else {
+    set bounds [format "at most %.0f%%" [expr {100 * $utilization_limit}]]
+  }
   record_target "utilization at the floorplan" \
     [format "%.2f%% (%d cells and macros)" [expr {100 * $utilization}] $instances] \
-    [format "at most %.0f%%" [expr {100 * $utilization_limit}]] \
-    [expr {$utilization <= $utilization_limit}]
+    $bounds [expr {$utilization >= $utilization_low && $utilization <= $utilization_limit}]
 
   # outline
   set aspect [expr {double([$core dx]) / [$core dy]}]
@@ -278,6 +284,17 @@ if {[catch {
     }
   }
   set slvt_share [expr {$cells > 0 ? double($slvt) / $cells : 1.0}]
+
+  # utilization of the placed block, taps included and fill left out, as a
+  # figure beside the starting one
+  set placed_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE_SPACER"} {
+      set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
+  puts [format "utilization placed: %.2f%% of the core, cells and macros" [expr {100 * $placed_area / $core_area}]]
   record_target "SLVT share of cells" \
     [format "%.1f%% (%d of %d)" [expr {100 * $slvt_share}] $slvt $cells] \
     [format "at most %.0f%%" [expr {100 * $slvt_limit}]] [expr {$cells > 0 && $slvt_share <= $slvt_limit}]

@@ -5,6 +5,7 @@ CHECK_DIR   ?= $(BUILD)/checks
 TARGETS_DEF ?= $(LAYOUT)/final.def
 TRACK_TABLE ?= $(BUILD)/views/track_count.txt
 TARGETS_RUN  = LAYOUT_DEF=$(1) NETLIST=$(2) TECH_LEF=$(KIT_TECH_LEF) TRACK_TABLE=$(3) \
+	UTILIZATION_MIN=$(CORE_UTILIZATION_MIN) UTILIZATION_MAX=$(CORE_UTILIZATION_MAX) \
 	$(PNR_RUN) scripts/check_layout_targets.tcl
 
 .PHONY: check-layout-targets check-layout-targets-bad

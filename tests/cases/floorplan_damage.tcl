@@ -1,6 +1,7 @@
 # Bad input for scripts/check_floorplan.tcl. Run in the router with PLACE_DB
 # set to a placed database and DAMAGED_DB to the file to write; the check run
-# on DAMAGED_DB must then fail on each of the five faults below.
+# on DAMAGED_DB must then fail on each of the five faults below, and on a
+# sixth where the database holds spare cells.
 
 read_db $::env(PLACE_DB)
 set block [ord::get_db_block]
@@ -52,6 +53,15 @@ foreach iterm [[[$block findBTerm {scan_in[3]}] getNet] getITerms] {
       }
     }
   }
+}
+
+# a spare flip-flop clocked, which must then be on a chain
+set spare [$block findInst spare_00_dff0]
+if {$spare ne "NULL"} {
+  set clock_pin [$spare findITerm CLK]
+  [$clock_pin getNet] setDoNotTouch 0
+  $clock_pin disconnect
+  $clock_pin connect [[$block findBTerm clk] getNet]
 }
 
 write_db $::env(DAMAGED_DB)
