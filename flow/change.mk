@@ -190,7 +190,15 @@ $(CHANGE_VIEWS)/$(LEVEL).lef: $(CHANGE_DB) flow/views.tcl
 	$(CHANGE_VIEW_ENV) VIEW=abstract $(call stage_run,$(VIEWS_LIMIT)) flow/views.tcl 2>&1 | tee $(CHANGE_VIEWS)/abstract.log \
 		|| { rm -f $@; exit 1; }
 
-$(CHANGE_VIEWS)/$(LEVEL)_%.lib: $(CHANGE_DB) $(CHANGE_SPEF) flow/views.tcl
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(CHANGE_VIEWS)/constant_slews_$(corner).tcl)
+$(CHANGE_VIEWS)/constant_slews_%.tcl: $(CHANGE_NETLIST) $(CHANGE_SPEF) flow/constant_slews.tcl $(CONSTRAINT_FILES)
+	mkdir -p $(CHANGE_VIEWS)
+	$(CHANGE_VIEW_ENV) VIEW_CORNER=$* CONSTANT_SLEWS=$@ $(if $(PIN_CPUS),taskset -c $(PIN_CPUS)) timeout $(VIEWS_LIMIT) \
+		sta -no_init -no_splash -threads $(THREADS) -exit flow/constant_slews.tcl > $(CHANGE_VIEWS)/constant_slews_$*.log 2>&1 \
+		|| { grep '^constant-slews' $(CHANGE_VIEWS)/constant_slews_$*.log >&2; rm -f $@; exit 1; }
+	grep '^constant-slews' $(CHANGE_VIEWS)/constant_slews_$*.log
+
+$(CHANGE_VIEWS)/$(LEVEL)_%.lib: $(CHANGE_DB) $(CHANGE_SPEF) flow/views.tcl $(CHANGE_VIEWS)/constant_slews_%.tcl
 	mkdir -p $(CHANGE_VIEWS)
 	$(CHANGE_VIEW_ENV) VIEW=timing VIEW_CORNER=$* $(call stage_run,$(VIEWS_LIMIT)) flow/views.tcl 2>&1 \
 		| tee $(CHANGE_VIEWS)/timing_$*.log || { rm -f $@ $(CHANGE_VIEWS)/$(LEVEL)_$*.spef; exit 1; }

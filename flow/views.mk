@@ -20,7 +20,7 @@ VIEW_FILES := $(VIEWS)/$(LEVEL).gds $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL).v \
 
 views: $(VIEW_FILES)
 
-STAMP_FILES_views = flow/views.tcl flow/views.mk $(CONSTRAINT_FILES) \
+STAMP_FILES_views = flow/views.tcl flow/views.mk flow/constant_slews.tcl $(CONSTRAINT_FILES) \
 	$(FINAL_DB) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_GDS) $(KIT_RC) $(KIT_RCX)
 $(BUILD)/stamps/views.sha: $(FINAL_DB) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_GDS)
 
@@ -37,7 +37,17 @@ $(VIEWS)/$(LEVEL).lef: $(BUILD)/stamps/views.sha
 	VIEW=abstract VIEWS=$(VIEWS) $(call stage_run,$(VIEWS_LIMIT)) flow/views.tcl 2>&1 | tee $(VIEWS)/abstract.log \
 		|| { rm -f $@; exit 1; }
 
-$(VIEWS)/$(LEVEL)_%.lib $(VIEWS)/$(LEVEL)_%.spef: $(BUILD)/stamps/views.sha
+# slews behind inputs held constant, as the sign-off timer reads them; kept
+# once made, like the models that read them
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/constant_slews_$(corner).tcl)
+$(VIEWS)/constant_slews_%.tcl: $(BUILD)/stamps/views.sha flow/constant_slews.tcl
+	mkdir -p $(VIEWS)
+	VIEW_CORNER=$* CONSTANT_SLEWS=$@ $(if $(PIN_CPUS),taskset -c $(PIN_CPUS)) timeout $(VIEWS_LIMIT) \
+		sta -no_init -no_splash -threads $(THREADS) -exit flow/constant_slews.tcl > $(VIEWS)/constant_slews_$*.log 2>&1 \
+		|| { grep '^constant-slews' $(VIEWS)/constant_slews_$*.log >&2; rm -f $@; exit 1; }
+	grep '^constant-slews' $(VIEWS)/constant_slews_$*.log
+
+$(VIEWS)/$(LEVEL)_%.lib $(VIEWS)/$(LEVEL)_%.spef: $(BUILD)/stamps/views.sha $(VIEWS)/constant_slews_%.tcl
 	mkdir -p $(VIEWS)
 	VIEW=timing VIEW_CORNER=$* VIEWS=$(VIEWS) $(call stage_run,$(VIEWS_LIMIT)) flow/views.tcl 2>&1 | tee $(VIEWS)/timing_$*.log \
 		|| { rm -f $(VIEWS)/$(LEVEL)_$*.lib $(VIEWS)/$(LEVEL)_$*.spef; exit 1; }
@@ -62,3 +72,14 @@ $(VIEWS)/model_compare_%.txt: $(VIEWS)/$(LEVEL)_%.lib scripts/compare_model.tcl 
 $(MODEL_COMPARE): $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/model_compare_$(corner).txt)
 	cat $^ > $@
 	cat $@
+
+# The comparison must fail on a model whose m_result_tvalid delays are 3 ps
+# short at the slow corner, which makes that arc optimistic.
+.PHONY: model-compare-bad
+model-compare-bad: $(VIEWS)/$(LEVEL)_slow.lib scripts/compare_model.tcl tests/cases/model_optimistic.py
+	mkdir -p $(VIEWS)/bad
+	python3 tests/cases/model_optimistic.py $< $(VIEWS)/bad/$(LEVEL)_slow.lib m_result_tvalid 3
+	scripts/verdict.sh --bad model-compare $(VIEWS)/bad/model_compare.log \
+		"MODEL_CORNER=slow MODEL_LIB=$(VIEWS)/bad/$(LEVEL)_slow.lib COMPARE_TABLE=$(VIEWS)/bad/model_compare.txt \
+		sta -no_init -no_splash -threads $(THREADS) -exit scripts/compare_model.tcl"
+	grep -q '^model-compare: the model is .* optimistic in result out max at m_result_tvalid' $(VIEWS)/bad/model_compare.log

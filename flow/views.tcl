@@ -69,12 +69,14 @@ switch $::env(VIEW) {
         lappend columns [list $x_min $x_max]
       }
     }
+    # A track counts where a wire of least width on it lies inside the die.
     set step [expr {$::env(RESERVED_PITCH) / 3}]
     set die_width [expr {double([[$block getDieArea] dx]) / $dbu}]
+    set half_width [expr {double([[[$block getTech] findLayer M7] getWidth]) / $dbu / 2}]
     set missing 0
     set reserved 0
     set free 0
-    for {set track 0} {$::env(RESERVED_OFFSET) + $track * $step < $die_width} {incr track} {
+    for {set track 0} {$::env(RESERVED_OFFSET) + $track * $step + $half_width <= $die_width + 1e-6} {incr track} {
       set x [expr {$::env(RESERVED_OFFSET) + $track * $step}]
       set covered 0
       foreach column $columns {
@@ -141,6 +143,14 @@ switch $::env(VIEW) {
     set ::clock_tree_built 1
     read_sdc $model_sdc/[file tail $::env(FLOW_SDC)]
     set_propagated_clock [all_clocks]
+    # Outputs of gates with an input held constant take the slews that the
+    # sign-off timer gives them (flow/constant_slews.tcl), since this timer
+    # leaves the constant inputs' arcs out of a gate's output slew.
+    set slews $views/constant_slews_$corner.tcl
+    if {![file readable $slews]} {
+      error "views: no slews behind constant inputs at $slews"
+    }
+    source $slews
     write_timing_model -library_name $::env(LEVEL)_$corner -cell_name isernia $views/$::env(LEVEL)_$corner.lib
     puts "views: timing model and parasitics of the $corner corner"
   }

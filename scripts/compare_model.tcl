@@ -243,6 +243,14 @@ proc clock_of {port_clocks clock_pin port} {
   return [dict get $port_clocks $clock_pin]
 }
 
+# Optimism allowed of the model against the flat block, in ps. The model is
+# read here by linear interpolation in its tables, and it was timed by
+# another timer than the flat block, so the two differ by a few tenths of a
+# picosecond on arcs where nothing else differs, such as 0.3 ps at most on
+# the compact level; the cause of these is not traced. Anything beyond
+# 0.5 ps fails.
+set tolerance 0.5
+
 set corner $::env(MODEL_CORNER)
 set model_file $::env(MODEL_LIB)
 set library [read_model $model_file]
@@ -481,7 +489,7 @@ foreach {group patterns} $port_groups {
 puts "model-compare: $corner corner, cell derate [dict get $cell_derate late] late and [dict get $cell_derate early] early"
 set lines {}
 lappend lines "corner $corner: model [file tail $model_file] against the flat block, in ps"
-lappend lines [format "%-7s %-8s %5s %9s %9s %9s  %-22s %s" group check ports model flat largest "at port" note]
+lappend lines [format "%-7s %-8s %5s %9s %9s %9s  %-22s %10s  %-22s %s" group check ports model flat largest "at port" optimistic "at port" note]
 foreach {group patterns} $port_groups {
   if {![dict exists $figures $group]} {
     fail "no port of the $group group has a figure in the model or in the block"
@@ -492,6 +500,8 @@ foreach {group patterns} $port_groups {
     set flat ""
     set largest ""
     set largest_port "-"
+    set optimism ""
+    set optimism_port "-"
     set note {}
     dict for {port figure} $ports {
       set model_value [field $figure model]
@@ -521,13 +531,26 @@ foreach {group patterns} $port_groups {
           set largest $difference
           set largest_port $port
         }
+        # A model is optimistic where it asks less setup or hold of an
+        # input, or gives an output later at its latest or earlier at its
+        # earliest than the flat block does.
+        set optimistic [expr {$check eq "out min" ? $difference : -$difference}]
+        if {$optimism eq "" || $optimistic > $optimism} {
+          set optimism $optimistic
+          set optimism_port $port
+        }
       }
     }
-    lappend lines [format "%-7s %-8s %5d %9s %9s %9s  %-22s %s" $group $check [dict size $ports] \
+    if {$optimism ne "" && $optimism > $tolerance} {
+      lappend failures [format "the model is %.1f ps optimistic in %s %s at %s, beyond the tolerance of %.1f ps" \
+        $optimism $group $check $optimism_port $tolerance]
+    }
+    lappend lines [format "%-7s %-8s %5d %9s %9s %9s  %-22s %10s  %-22s %s" $group $check [dict size $ports] \
       [expr {$model eq "" ? "-" : [format %.1f $model]}] \
       [expr {$flat eq "" ? "-" : [format %.1f $flat]}] \
       [expr {$largest eq "" ? "-" : [format %+.1f $largest]}] \
-      $largest_port [join [lsort -unique $note] ", "]]
+      $largest_port [expr {$optimism eq "" ? "-" : [format %+.1f $optimism]}] $optimism_port \
+      [join [lsort -unique $note] ", "]]
   }
 }
 
@@ -535,6 +558,7 @@ dict for {note ports} $notes {
   lappend lines "note: $note: [join [port_ranges $ports]]"
 }
 
+puts [join $lines "\n"]
 set failures [lsort -unique $failures]
 foreach failure $failures {
   puts stderr "model-compare: $failure"
@@ -546,4 +570,3 @@ if {[llength $failures] > 0} {
 set output [open $::env(COMPARE_TABLE) w]
 puts $output [join $lines "\n"]
 close $output
-puts [join $lines "\n"]
