@@ -111,6 +111,42 @@ if {$::env(PORT_BUFFERS_HELD)} {
   puts "place: $held port buffers held"
 }
 
+# Port buffers at their pins: each is moved to the point of the core nearest
+# its pin before legalization, and fixed once legal, so that the wire between
+# a port and its first cell stays short.
+set port_buffers {}
+if {$::env(PORT_BUFFERS_AT_PINS)} {
+  set core [$block getCoreArea]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$bterm getName] in {clk ring_clk}} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+      continue
+    }
+    set buffer [[lindex $iterms 0] getInst]
+    if {[llength $iterms] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
+      error "place: [$bterm getName] meets [llength $iterms] cells, not one port buffer"
+    }
+    set pin [$bterm getBBox]
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2 - $width / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2 - $height / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend port_buffers $buffer
+  }
+  puts "place: [llength $port_buffers] port buffers moved to their pins"
+}
+
 # the asynchronous reset inputs are timed only by a maximum delay, so later
 # repair sees no reason for their buffers and removes them
 foreach name {rst_n ring_rst_n} {
@@ -172,6 +208,9 @@ if {$::env(SPARES_IN_PLACE)} {
 # legal placement
 detailed_placement
 check_placement -verbose -report_file_name $reports/placement_faults.txt
+foreach buffer $port_buffers {
+  $buffer setPlacementStatus FIRM
+}
 
 # supplies
 foreach net {VDD VSS} {

@@ -107,3 +107,12 @@ PORT_BUFFERS_HELD := 0
 ifeq ($(LEVEL),isernia_1200)
 PORT_BUFFERS_HELD := 1
 endif
+# Port buffers put at their pins and fixed there, so that no long wire lies
+# between a port and its first cell: the timing model times such a wire from
+# an ideal edge at the pin, and flat timing behind the driving cell of the
+# constraints, and the two differ by up to 7 ps on an 89 um port net.
+PORT_BUFFERS_AT_PINS := 0
+ifeq ($(LEVEL),isernia_compact)
+PORT_BUFFERS_HELD    := 1
+PORT_BUFFERS_AT_PINS := 1
+endif
