@@ -47,3 +47,49 @@ path-classes: $(CLASS_NETLIST) $(CLASS_SPEF)
 		sta -no_init -no_splash -threads $(THREADS) -exit scripts/path_classes.tcl > $(CHECK_DIR)/path_classes.log 2>&1 \
 		|| { tail -n 5 $(CHECK_DIR)/path_classes.log; exit 1; }
 	cat $(CLASS_TABLE)
+
+# clock insertion delay and skew at the port registers, at the slow corner in
+# mission mode (a measurement, with no limit of its own); for a level with a
+# change, make port-clock CLOCK_NETLIST=... CLOCK_SPEF=... times that layout
+CLOCK_NETLIST ?= $(FINAL_NETLIST)
+CLOCK_SPEF    ?= $(FINAL_SPEF)
+CLOCK_TABLE   ?= $(CHECK_DIR)/port_clock.txt
+
+.PHONY: port-clock
+port-clock: $(CLOCK_NETLIST) $(CLOCK_SPEF)
+	mkdir -p $(CHECK_DIR)
+	CLOCK_NETLIST=$(CLOCK_NETLIST) CLOCK_SPEF=$(CLOCK_SPEF) $(if $(PIN_CPUS),taskset -c $(PIN_CPUS)) \
+		sta -no_init -no_splash -threads $(THREADS) -exit scripts/port_clock.tcl > $(CHECK_DIR)/port_clock.log 2>&1 \
+		|| { grep '^port-clock' $(CHECK_DIR)/port_clock.log; exit 1; }
+	grep -q '^port-clock: PASS' $(CHECK_DIR)/port_clock.log
+	sed -n '/^group/,/^port-clock/p' $(CHECK_DIR)/port_clock.log | tee $(CLOCK_TABLE)
+
+# placed cell density in each planned region
+REGION_PLAN :=
+ifeq ($(LEVEL),isernia_compact)
+# the planned regions of the floorplan, as name and core box in um, which
+# tile the core; make region-density gives each one's placed cell density
+REGION_PLAN :=  west_south 0.00 0.00 35.64 47.52 south_band 35.64 0.00 83.16 10.80 \
+	hasher 35.64 10.80 83.16 47.52 banks_south 83.16 0.00 137.80 47.52 \
+	window_west 0.00 47.52 83.16 83.28 window 83.16 47.52 137.80 83.28 \
+	table 0.00 83.28 63.58 125.28 banks_north 63.58 83.28 137.80 125.28 east 137.80 0.00 156.60 125.28
+endif
+DENSITY_DB ?= $(PLACE_DB)
+
+.PHONY: region-density
+region-density: $(DENSITY_DB)
+	test -n "$(REGION_PLAN)" || { echo "region-density: the level $(LEVEL) has no region plan"; exit 1; }
+	mkdir -p $(CHECK_DIR)
+	DENSITY_DB=$(DENSITY_DB) MACRO_HALO=$(MACRO_HALO) REGION_PLAN="$(REGION_PLAN)" \
+		$(PNR_RUN) scripts/region_density.tcl > $(CHECK_DIR)/region_density.log 2>&1 \
+		|| { tail -n 5 $(CHECK_DIR)/region_density.log; exit 1; }
+	sed -n '/^region /,$$p' $(CHECK_DIR)/region_density.log | grep -v '^\[' | tee $(CHECK_DIR)/region_density.txt
+
+# placed cell area by unit, from a placed or routed layout (UNIT_DEF)
+UNIT_DEF ?= $(FINAL_DEF)
+
+.PHONY: unit-areas
+unit-areas: $(UNIT_DEF)
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/unit_areas.py $(UNIT_DEF) $(CELL_LEFS) $(MACRO_LEFS) > $(CHECK_DIR)/unit_areas.txt
+	cat $(CHECK_DIR)/unit_areas.txt

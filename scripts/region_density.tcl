@@ -78,8 +78,9 @@ foreach {name x_min y_min x_max y_max} $::env(REGION_PLAN) {
   }
   set total_free [expr {$total_free + $free}]
   set total_cells [expr {$total_cells + $area}]
-  puts [format "%-14s %6.2f %6.2f %6.2f %6.2f %9.1f %9.1f %7.1f%%" $name $x_min $y_min $x_max $y_max $free $area \
-    [expr {$free > 0 ? 100.0 * $area / $free : 0}]]
+  # cells over no free row are buffers that stand in a bank channel
+  puts [format "%-14s %6.2f %6.2f %6.2f %6.2f %9.1f %9.1f %8s" $name $x_min $y_min $x_max $y_max $free $area \
+    [expr {$free > 0 ? [format %.1f%% [expr {100.0 * $area / $free}]] : "channel"}]]
 }
 set core_free [free_area [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 set all_cells 0.0
