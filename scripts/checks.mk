@@ -62,7 +62,7 @@ port-clock: $(CLOCK_NETLIST) $(CLOCK_SPEF)
 		sta -no_init -no_splash -threads $(THREADS) -exit scripts/port_clock.tcl > $(CHECK_DIR)/port_clock.log 2>&1 \
 		|| { grep '^port-clock' $(CHECK_DIR)/port_clock.log; exit 1; }
 	grep -q '^port-clock: PASS' $(CHECK_DIR)/port_clock.log
-	sed -n '/^group/,/^port-clock/p' $(CHECK_DIR)/port_clock.log | tee $(CLOCK_TABLE)
+	sed -n '/^group/,/^port-clock/p' $(CHECK_DIR)/port_clock.log | grep -v '^register\|^Warning' | tee $(CLOCK_TABLE)
 
 # placed cell density in each planned region
 REGION_PLAN :=
@@ -93,3 +93,10 @@ unit-areas: $(UNIT_DEF)
 	mkdir -p $(CHECK_DIR)
 	python3 scripts/unit_areas.py $(UNIT_DEF) $(CELL_LEFS) $(MACRO_LEFS) > $(CHECK_DIR)/unit_areas.txt
 	cat $(CHECK_DIR)/unit_areas.txt
+
+# the measurement must fail where the constraints define no clock
+.PHONY: port-clock-bad
+port-clock-bad: $(CLOCK_NETLIST) $(CLOCK_SPEF)
+	scripts/verdict.sh --bad port-clock $(CHECK_DIR)/port_clock_bad.log \
+		"CLOCK_NETLIST=$(CLOCK_NETLIST) CLOCK_SPEF=$(CLOCK_SPEF) FLOW_SDC=tests/cases/no_clock.sdc \
+		sta -no_init -no_splash -threads $(THREADS) -exit scripts/port_clock.tcl"

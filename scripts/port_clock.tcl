@@ -11,6 +11,8 @@ read_spef $::env(CLOCK_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+# arrivals are searched once, before paths are read from the vertices
+report_worst_slack -max -digits 2
 
 proc fail {message} {
   puts "port-clock: FAIL, $message"
@@ -57,15 +59,26 @@ set every {}
 foreach {group patterns} $groups {
   set registers {}
   foreach port [get_ports $patterns] {
+    # the registers at the other end of every timed path of the port
     if {[get_property $port direction] eq "input"} {
-      set found [all_fanout -from $port -endpoints_only -flat -only_cells]
+      set ends [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+      set side endpoint
     } else {
-      set found [all_fanin -to $port -startpoints_only -flat -only_cells]
+      set ends [find_timing_paths -to $port -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+      set side startpoint
     }
-    foreach cell $found {
-      if {[get_property [get_lib_cells -of_objects $cell] is_sequential]} {
-        dict set registers [get_full_name $cell] 1
+    foreach path_end $ends {
+      set pin [get_property $path_end $side]
+      if {[get_property $pin is_port]} {
+        continue
       }
+      # a clock gate that starts a path is no port register
+      set cell [get_cells -of_objects $pin]
+      set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+      if {$clock_pin eq "" || ![get_property $clock_pin is_register_clock]} {
+        continue
+      }
+      dict set registers [get_full_name $cell] 1
     }
   }
   if {[dict size $registers] == 0} {
@@ -86,7 +99,9 @@ foreach {group patterns} $groups {
     if {$time eq ""} {
       fail "no clock arrival at $name"
     }
-    dict lappend by_clock $clock [expr {$time - [dict get $origins $clock]}]
+    set insertion [expr {$time - [dict get $origins $clock]}]
+    dict lappend by_clock $clock $insertion
+    puts [format "register %-7s %-60s %8.1f" $group $name $insertion]
   }
   dict for {clock times} $by_clock {
     set low [tcl::mathfunc::min {*}$times]
