@@ -172,6 +172,17 @@ $(LAYOUT)/grid.png: $(FINAL_DEF) flow/picture.tcl
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT)/grid_picture.log 2>&1
 	test -s $@
 
+# congestion map of the placement: OpenROAD's global router on the placed
+# block with the flow's layers and adjustment, drawn as its heat map
+.PHONY: congestion-map
+congestion-map: $(LAYOUT)/congestion.png
+
+$(LAYOUT)/congestion.png: $(PLACED_DEF) flow/congestion_map.tcl $(KIT_ROUTE)
+	PLACED_DEF=$(PLACED_DEF) CONGESTION_IMAGE=$@ PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/congestion_map.tcl > $(LAYOUT)/congestion_map.log 2>&1 \
+		|| { tail -n 20 $(LAYOUT)/congestion_map.log; exit 1; }
+	test -s $@
+
 check-scan-shift-final: $(FINAL_NETLIST)
 	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 
