@@ -13,7 +13,10 @@ SG1 to SG5 come from a review of the speed grade's plan by a reader given
 the requirements, that plan, its locked limits and the released block.
 EC1 and EC2 come from a review of the metal-only change of release 1.2 by a
 reader given the requirements, the change's plan and the released block
-(RTL, documents and netlists, read only).
+(RTL, documents and netlists, read only). CD1 to CD4 come from a review of
+the compact derivative's plan (doc/specification.rst, section Compact
+derivative isernia_compact) against the requirements and release 1.2's
+released layout.
 Each row gives the failing case, its
 severity, the fix or the reason for none, and the run that covers it. Bench
 runs are named by their ``+test`` argument, and layout runs are recorded in
@@ -450,3 +453,60 @@ runs/. A row is closed once its covering run has passed; the status names the ru
      - closed at both levels (runs 16 and 17, runs/11_release_1_2.rst);
        run 15 had failed equiv at ``isernia_1200`` on ``batch_open``
        before the patch rule asked for equal support
+   * - CD1
+     - No snapped 1.25:1 outline meets both a 64 to 66% starting utilization
+       and a die of 20,600 µm². At 57 by 57 steps (core 153.90 × 123.12 µm,
+       die 20,164 µm²) the start is 66.3%; at 58 by 58 the die is
+       20,855 µm², 255 µm² over that goal. An unsnapped 155.4 × 124.3 µm core
+       cannot be built, and one step moves the die by about 345 µm².
+     - serious
+     - Core 58 by 58 steps, 156.60 × 125.28 µm, die 160.92 × 129.60 µm
+       (20,855.2 µm², exactly 1.25:1 in the core); the locked limit is a die
+       of at most 20,860 µm², and the floorplan check holds the starting
+       utilization between 63% and 65% (64.06% from the level's own
+       synthesis).
+     - the floorplan check (``make LEVEL=isernia_compact check-floorplan``,
+       also in CI) and ``die_area_um2`` in the level's sign-off
+     - closed (run 19, runs/12_compact.rst: die 20,855.2 µm², floorplan
+       check passed)
+   * - CD2
+     - The placed cells do not fit a 75% region rule with the released
+       15.12 µm channels: release 1.2 places 7,637 µm² of cells, spares
+       included, and at 57 by 57 with 15.12 µm channels the free rows are
+       9,703 µm², a mean of 78.7% (75.6% with 12 µm channels), which leaves
+       nothing to keep the crossbar neighbourhoods thinner.
+     - serious
+     - The 58 by 58 outline with 12 µm bank channels keeps 10,782 µm² of
+       free rows; regions are sized against that budget from the released
+       units' placed areas, the hasher region first.
+     - the region-density table of each floorplan's placement, its global
+       route and congestion map (runs/12_compact.rst)
+     - closed for the fit: 68.0% mean at placement, no router violation
+       after detailed routing. Open in part: the window region by the
+       crossbars stands at 70.9%, above the mean, where the plan put it
+       below, and the global router ends with edges over its adjusted
+       capacity there (none short of tracks)
+   * - CD3
+     - The window band was taken as 39 µm between the translation banks and
+       a 43.2 µm bitmap stack. The released floorplan stacks the bitmap banks
+       one halo apart (45.36 µm), so the released band is 55.2 µm and the new
+       one about 35.8 µm at 123.12 µm of core height, 31.4 µm of rows after
+       both halos.
+     - minor
+     - Band sized from the real stack: 37.9 µm at 125.28 µm of core height
+       (33.6 µm of rows), against 55.2 µm.
+     - placed timing of the window-to-bank paths at SS and the congestion
+       map (runs/12_compact.rst)
+     - closed (run 19: window-to-bitmap address paths +36.1 ps at placement,
+       sign-off setup +48.4 ps on a window-to-bitmap path)
+   * - CD4
+     - The plan gave as the reason for 8 window groups that fewer drop the
+       uniform rate below 3 codes per cycle. The specification's table gives
+       3.01 uniform and 4.00 hot at 7 groups, which meets both goals, so the
+       stated reason invites a cut of about 2,300 cells that the lock
+       forbids.
+     - minor
+     - The reason is the locked RTL and bench and the thin margin of 3.01
+       from one seed; the plan's text says so.
+     - none needed: the locked bench reports the rates
+     - closed (text only)

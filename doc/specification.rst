@@ -1179,6 +1179,243 @@ with their vias stay those of the base (runs/11_release_1_2.rst gives the
 three routing attempts that led to this). The new crossing is bound in
 constraints/isernia_eco.sdc like the other reset crossings.
 
+Compact derivative isernia_compact
+----------------------------------
+
+``isernia_compact`` is release 1.2's function on a die 22.2% smaller, as a
+level with masks of its own. It is built from the repository's RTL with the
+change of release 1.2 applied (eco/rtl.patch, as ``make`` applies it), runs
+every bench test that the change runs, and keeps ``isernia``'s clock
+(0.943 ns at SS), uncertainty, port budgets, modes, port names and sides,
+seven-layer stack, reserved M7 tracks, grid rule, SLVT cap, macro powers and
+IR limit. Its limits are ``isernia``'s with the die area at most 20,860 µm².
+``make LEVEL=isernia_compact ...`` builds it in build/isernia_compact, and
+its settings are selected by level, so ``isernia`` and ``isernia_1200`` keep
+their layouts.
+
+Outline
+~~~~~~~
+
+The core is 58 by 58 steps of 2.70 µm and 2.16 µm, exactly 1.25:1, with the
+same 2.16 µm margin to the die as ``isernia``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Item
+     - Derivation
+     - Value
+   * - Standard cells (the level's own first synthesis)
+     - 41,873 cells
+     - 6,223.9 µm²
+   * - Macros
+     - section Memories
+     - 6,344.3 µm²
+   * - Core, 58 × 58 steps
+     - 156.60 × 125.28 µm
+     - 19,618.8 µm²
+   * - Starting utilization
+     - (6,223.9 + 6,344.3) / 19,618.8
+     - 64.06%
+   * - Die
+     - 160.92 × 129.60 µm
+     - 20,855.2 µm², 22.2% below 26,808.5
+   * - Next step down, 57 × 57
+     - core 153.90 × 123.12 µm, die 20,164 µm²
+     - 66.3%, over the 65% bound
+
+The floorplan check holds the starting utilization between 63% and 65% for
+this level (at most 51% for the others).
+
+Free rows and regions
+~~~~~~~~~~~~~~~~~~~~~
+
+Free rows are the core less the macros, their 2.16 µm halos and the
+buffer-only bank channels. With 12 µm channels the core keeps 10,782 µm² of
+free rows (``make LEVEL=isernia_compact region-density``). Release 1.2 places
+7,637 µm² of cells at ``isernia``, spares included, so the mean placed density
+is about 71%. The regions were sized from each unit's placed cell area in
+release 1.2's routed netlist of ``isernia`` (``make LEVEL=isernia unit-areas UNIT_DEF=build/change/final.def``, which
+gives every cell to the unit that owns most of the registers and macros its
+output reaches):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Unit
+     - Placed µm²
+     - Region planned
+   * - Probe window and arbiters (``u_probe.u_window``)
+     - 3,439.5
+     - window band between the translation and bitmap banks, and its west
+       and east ends
+   * - Hasher (``u_load.u_hasher``)
+     - 1,310.7
+     - a region of its own south-east of the value macro, planned first
+   * - Table logic (``u_load.u_table``)
+     - 906.9
+     - between the value and code macros, and the band below them
+   * - Result slice (``u_probe.u_out``)
+     - 527.4
+     - east strip
+   * - Rebuild (``u_load.u_rebuild``)
+     - 421.3
+     - south band, beside the hasher
+   * - Ring node (``u_ring``)
+     - 300.8
+     - south-west corner
+   * - Build input slice (``u_load.u_build_in``)
+     - 269.5
+     - west edge, under the value macro
+   * - Translation (``u_load.u_translate``)
+     - 276.6
+     - window band, at the translation channels
+   * - Probe input slice (``u_probe.u_in``)
+     - 82.0
+     - west edge, under the value macro
+   * - Cells that reach no register (spares among them), and the
+       top level, reset synchronizers and hasher clock gate
+     - 102.2
+     - with their loads
+   * - Total
+     - 7,636.9
+     -
+
+The hasher region (35.64 to 83.16 µm east and 10.80 to 47.52 µm north of the
+core origin, 1,744.9 µm² of free rows) holds the hasher's cells, whose
+backward cone from its registers is put into it before the first global
+placement; other cells may stand there too. The table below gives each
+region of the plan with its free rows and the density of the placement
+(second floorplan, runs/12_compact.rst). The crossbar neighbourhood is the
+window region between the banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 14 14 13
+
+   * - Region
+     - Core box (µm)
+     - Free rows (µm²)
+     - Cells (µm²)
+     - Density
+   * - west_south
+     - 0 to 35.64, 0 to 47.52
+     - 1,397.6
+     - 892.6
+     - 63.9%
+   * - south_band
+     - 35.64 to 83.16, 0 to 10.80
+     - 513.2
+     - 320.5
+     - 62.4%
+   * - hasher
+     - 35.64 to 83.16, 10.80 to 47.52
+     - 1,744.9
+     - 1,273.3
+     - 73.0%
+   * - banks_south
+     - 83.16 to 137.80, 0 to 47.52
+     - 247.3
+     - 164.4
+     - 66.5%
+   * - window_west
+     - 0 to 83.16, 47.52 to 83.28
+     - 1,656.0
+     - 1,147.9
+     - 69.3%
+   * - window
+     - 83.16 to 137.80, 47.52 to 83.28
+     - 1,859.2
+     - 1,319.0
+     - 70.9%
+   * - table
+     - 0 to 63.58, 83.28 to 125.28
+     - 1,091.8
+     - 659.1
+     - 60.4%
+   * - banks_north
+     - 63.58 to 137.80, 83.28 to 125.28
+     - 0 (macros and channels)
+     - 22.1 (channel buffers)
+     - 
+   * - east
+     - 137.80 to 156.60, 0 to 125.28
+     - 2,272.1
+     - 1,534.3
+     - 67.5%
+   * - Core
+     -
+     - 10,782.1
+     - 7,333.2
+     - 68.0%
+
+The window region, the crossbar neighbourhood, stands 2.9 points above the
+placement's mean of 68.0%, where the plan put it below the mean; the routed
+block has no router violation, and the global router's tightest edges lie
+there and at the east edge of the value macro (runs/12_compact.rst).
+
+Floorplan, pins, grid and clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The topology is ``isernia``'s with every band narrower. The north row holds
+the value macro (flush with the north-west corner, mirrored), the code macro
+and the four translation banks in two pairs with 12.05 and 12.01 µm
+channels, and leaves an east strip of about 18.8 µm. The bitmap banks stand in two
+columns of two on the south edge with a 12.01 µm channel. Between the
+translation banks and the bitmap stacks the window band is 37.9 µm (33.6 µm of
+rows after both halos). The layout is shown in runs/layout_isernia_compact.png.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Macro
+     - Orientation
+     - Lower-left corner, die (µm)
+   * - ``u_load.u_value_ram``
+     - mirrored
+     - 2.160, 43.440
+   * - ``u_load.u_code_ram``
+     - as drawn
+     - 65.738, 85.440
+   * - ``u_xlat_ram[0]`` to ``[3]``
+     - mirrored, as drawn, mirrored, as drawn
+     - 82.458, 102.870, 111.230 and 131.598 at 85.440
+   * - ``u_bitmap_ram[0]`` and ``[1]``
+     - mirrored
+     - 88.452, 25.920 and 2.160
+   * - ``u_bitmap_ram[2]`` and ``[3]``
+     - as drawn
+     - 117.180, 25.920 and 2.160
+
+The pins keep their sides: 208 stream pins on the west edge (M4) below the
+value macro, 363 result pins on the east edge
+(M4) and 56 on the south edge (M5), placed by the same query as
+``isernia``'s. Every port buffer is held and stands at the core point
+nearest its pin, fixed once legal, so that no long wire lies between a port
+and its first cell: a timing model times such a wire from an ideal edge at
+the pin and flat timing behind the driving cell, and the two differed by up
+to 6.6 ps on an 89 µm port net in the first floorplan.
+
+The grid keeps ``isernia``'s rule (M5, M6 and M7 straps, within a quarter of
+the free M6 and M7 tracks) on the new outline: 428 of 3,701 free M6 and M7
+tracks (11.6%), and 838 reserved M7 tracks left empty. The clock tree is
+built for the new floorplan: sign-off reads 20.2 ps of skew, and the clock
+reaches the 610 registers behind the stream ports 230.3 to 251.0 ps after
+the clock port at SS (mean 242.1 ps, skew 20.8 ps), ``make port-clock``.
+
+Spare cells
+~~~~~~~~~~~
+
+Spares are part of the layout from the start. The clusters and names are
+release 1.2's (section Spare cells), on a grid of 13 by 10 sites with a
+6 µm edge margin and five sites around each of the two focuses; the flow
+puts them down with the logic before legalization, with their inputs tied
+low. The routed block holds 44 clusters, 484 spare cells (0.97% of its
+49,753 other cells), counted apart by their ``spare_NN_KIND`` names.
+
 Reference model results
 -----------------------
 
