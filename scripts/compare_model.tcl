@@ -243,13 +243,15 @@ proc clock_of {port_clocks clock_pin port} {
   return [dict get $port_clocks $clock_pin]
 }
 
-# Optimism allowed of the model against the flat block, in ps. The model is
-# read here by linear interpolation in its tables, and it was timed by
-# another timer than the flat block, so the two differ by a few tenths of a
-# picosecond on arcs where nothing else differs, such as 0.3 ps at most on
-# the compact level; the cause of these is not traced. Anything beyond
-# 0.5 ps fails.
-set tolerance 0.5
+# Optimism allowed of the model against the flat block, in ps. The model's
+# tables are read here by linear interpolation between their index points,
+# and the model was timed by another timer than the flat block. Both show on
+# ports where nothing else differs: at isernia's s_probe_tdata[54] the model
+# asks 0.6 ps less hold than the block at the slews behind the BUFx2 driver,
+# and 0.3 ps less with data and clock at 20 ps, an index point of both
+# tables, so about half is interpolation and half the two timers. Beyond
+# 1.0 ps the comparison fails; every optimism above zero is printed.
+set tolerance 1.0
 
 set corner $::env(MODEL_CORNER)
 set model_file $::env(MODEL_LIB)
