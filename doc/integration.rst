@@ -231,6 +231,19 @@ that false path and carries its arcs, so its flat figures in the table are
 the arrivals at the port. ``s_build_tdata[80..127]``, ``scan_in``,
 ``scan_en`` and ``test_mode`` have no arc in the model.
 
+Since release 1.3 the comparison also gives, for each group, the model's
+worst optimism and its port: how much less setup or hold the model asks of
+an input, or how much later its latest or earlier its earliest output
+comes, than the flat block. It fails beyond 1.0 ps. About half of such small
+differences comes from reading the tables between their index points and
+half from the two timers: at ``s_probe_tdata[54]`` the model asks 0.6 ps less
+hold than the block behind the BUFx2 driver and 0.3 ps less at 20 ps of
+data and clock slew, an index point of both tables. The outputs of gates
+with an input held constant by case analysis or a tie cell take the slews
+that the sign-off timer gives them (flow/constant_slews.tcl), because the
+timer that writes the model leaves a constant input's arc out of a gate's
+output slew.
+
 An earlier layout drove 36 of the ``m_result_tkeep`` outputs from buffers on
 the nets of four other ``m_result_tkeep`` ports, because synthesis shares one
 register among the ten equal bits of each lane. The model then carried the
@@ -572,10 +585,18 @@ runs/09_grade_layout.rst the largest differences are hold at
 ``ring_in_data[2]`` (17.5 ps at SS, 12.4 at TT, 9.3 at FF), hold at
 ``s_build_tlast`` (10.0 ps at SS) and setup at ``s_build_tdata`` (9.1 ps at
 SS), and in each of these the model asks more of the chip than the flat
-block does. Every other port agrees within 6 ps. On the optimistic side, the
-model's latest clock-to-output of ``m_result_tvalid`` is 2.0 ps shorter than
-the flat block's at SS (1.0 ps at TT), so the chip should keep 2 ps of that
-output's budget in hand.
+block does. Until release 1.3 the model's latest clock-to-output of
+``m_result_tvalid`` was 2.0 ps shorter than the flat block's at SS, because
+the timer that writes the model left out the slew of a NAND2 input held
+constant by ``test_mode``, which the sign-off timer counts; the model now
+takes those slews from the sign-off timer (section Timing model), and the
+arc is 0.9 ps pessimistic. On the optimistic side, the grade's model asks
+6.1 ps less hold at ``s_build_tdata[23]`` than its flat timing at SS (5.6 ps
+at TT, 6.0 ps at FF), so the chip should keep 6.1 ps of hold margin at
+``s_build_*`` inputs of the grade. That port's wire runs 61 µm from the pin
+to its first cell, and the model times it from an ideal edge at the pin
+where flat timing puts the constraints' BUFx2 in front of it; the grade's
+layout is frozen, so this stays open.
 
 Release 1.2
 -----------
@@ -596,3 +617,69 @@ sequence must guarantee. ``ring_rst_n`` now also reaches a synchronizer in
 the ``clk`` domain, whose first stage is bound like the other reset inputs.
 The exported constraints of each mode are those of release 1.1, whose
 bound on every path from ``ring_rst_n`` already covers it.
+
+Compact derivative isernia_compact
+----------------------------------
+
+``isernia_compact`` is release 1.2's function on a die of 160.92 × 129.60 µm
+(20,855.2 µm², 22.2% below ``isernia``), as a block with masks of its own
+(doc/specification.rst, section Compact derivative isernia_compact). It does
+not drop into ``isernia``'s place: the outline, pin positions, macros and
+straps are its own, while the port names, pin sides and layers, the clock,
+the modes, the port budgets in ps and the reserved M7 tracks (every third
+track, 838 of them) follow ``isernia``'s rules. It is built with
+``make LEVEL=isernia_compact views`` into build/isernia_compact/views, with
+the same kinds of view named ``isernia_compact`` (for example
+``isernia_compact_slow.lib``); the cell in every view is ``isernia``. Its
+exported constraints of both modes are those of its own RTL, so they name
+the ring reset synchronizer ``u_ring_active_sync`` and bound its first stage
+like the other reset inputs, as release 1.2's change does.
+
+Every port buffer of this level stands at its pin, so the wire between a port
+and its first cell is at most 8.7 µm long. The clock reaches the registers
+behind the stream ports 230.3 to 251.0 ps after ``clk`` at SS in mission
+mode (mean 242.1 ps, 20.8 ps apart), and those behind the ring ports 122.6
+to 124.4 ps after ``ring_clk`` (``make LEVEL=isernia_compact port-clock``,
+run 19 of runs/runs.rst).
+
+``make LEVEL=isernia_compact model-compare`` compares the level's models with
+its flat timing as in section Timing model. On the layout of run 19 the model
+is nowhere more than 0.4 ps optimistic at any corner (at FF, on the earliest
+clock-to-output of ``s_build_tready``, ``m_result_tkeep[18]``,
+``ring_out_data[14]`` and ``scan_out[7]``), within the comparison's 1.0 ps
+tolerance, and the largest differences, on the side that asks more of the
+chip, are hold at ``s_probe_tvalid`` and setup at ``s_build_tlast`` (5.5 ps
+each at SS).
+
+The block draws 125.8 mA on each rail (88.04 mW at 0.70 V in the sign-off
+power run). With the M7 pins held at the supply the drop is 0.88%. Fed at the
+strap ends alone, the sign-off IR check with the feed points of
+``signoff/isernia_compact_edge_feed_m7.toml`` and
+``signoff/isernia_compact_edge_feed.toml`` (each in an output folder of its
+own, on the layout of run 19) gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Feed points
+     - ``VDD``
+     - ``VSS``
+   * - Whole length of the M7 pins (the sign-off configuration)
+     - 0.86% (6.0 mV)
+     - 0.88% (6.2 mV)
+   * - Both ends of the M7 straps (the block as built)
+     - 18.29% (128 mV)
+     - 18.51% (130 mV)
+   * - Both ends of the M7 and M6 straps
+     - 10.38% (72.7 mV)
+     - 10.47% (73.3 mV)
+
+These stand beside ``isernia``'s 17.94% and 10.23% (section Power): the
+edge-fed drop depends on the current and the outline's aspect ratio, not on
+its size, so the smaller block drops about as much, and the open item of
+edge feed stays open for this level too. The M7 straps keep ``isernia``'s
+pitch of 2.688 µm from 3.344 µm (``VDD``) and 3.408 µm (``VSS``); the M6
+straps stop 3.12 µm short of the west edge and 4.33 µm short of the east
+edge (3.31 and 4.27 µm for ``VSS``). ``python3 scripts/supply_straps.py`` prints the strap positions from
+the level's routed DEF.
