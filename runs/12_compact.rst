@@ -187,3 +187,50 @@ pessimistic difference in the same group: the grade's model asks 6.1 ps
 less hold at ``s_build_tdata[23]`` than its flat timing (SS; 6.0 ps at FF),
 whose port wire runs 61 µm to its first cell, the cause found in run 18.
 The grade's layout is frozen, so this stays open.
+
+Clean-checkout runs
+-------------------
+
+Runs 20 to 22 were made in one fresh clone of commit 3378e59 beside the
+repository's lock, with an empty build folder and an empty HOME, on 8
+threads pinned to eight cores, one whole sign-off at a time.
+
+Run 20, isernia_compact
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make LEVEL=isernia_compact signoff SIGNOFF_ARGS=--record`` took 1,349 s
+and rebuilt run 19's layout byte for byte (final DEF MD5
+b5c84a8acc39bef9c6af023872c892d9), with the same model comparison::
+
+  figures: ... synth_cells=41863 die_area_um2=20855 core_area_um2=19619 cell_area_um2=7638.4 wire_length_um=3.4994e+05 power_mw=88.039 period_ns=0.943 setup_slack_ns=0.048398 hold_slack_ns=0.011713 ...
+  SIGNOFF PASS isernia_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  PASS check-reset-x-eco, check-cut-batch, check-scan-shift-final, check-layout-targets,
+       hold-wire-share, views, model-compare, pictures
+  9 passed, 0 failed
+
+The setup slack is on ``u_probe.u_window.bitmap_pending[66]`` to
+``u_bitmap_ram[3]`` (func, SS), the hold slack in shift mode at FF, and the
+static drop 0.86% (``VDD``) and 0.88% (``VSS``) at the bitmap banks, with the
+M7 pins at the supply. The release run, ``signoff run
+signoff/isernia_compact.toml --release`` in its own folder, took 869 s::
+
+  SIGNOFF PASS isernia_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+An earlier start of these runs, in a clone outside the repository's folder,
+found no lock to compare and was stopped; its compact run had passed with
+the same DEF.
+
+Run 21, isernia
+~~~~~~~~~~~~~~~
+
+``make signoff`` took 2,962 s. Release 1.1's routed block, the base and the
+change came out byte for byte as release 1.2's (final DEF MD5s
+03871f358423250f1147f17224037116, 3f9dca71b537967b90b4b1630a57a004 and
+b17ef63a87bc1421bc9241da2bb9f644), and all 14 steps passed, the change's
+views and model comparison with the new slews at constant inputs among
+them (worst optimism 0.6 ps, hold at ``s_probe_tdata[33]``, SS and TT)::
+
+  SIGNOFF PASS isernia_base: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  figures: ... synth_cells=41863 ... cell_area_um2=7636.9 wire_length_um=3.6375e+05 power_mw=88.012 period_ns=0.943 setup_slack_ns=0.057732 hold_slack_ns=0.012328 ...
+  SIGNOFF PASS isernia_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  14 passed, 0 failed
