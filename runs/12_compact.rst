@@ -234,3 +234,40 @@ them (worst optimism 0.6 ps, hold at ``s_probe_tdata[33]``, SS and TT)::
   figures: ... synth_cells=41863 ... cell_area_um2=7636.9 wire_length_um=3.6375e+05 power_mw=88.012 period_ns=0.943 setup_slack_ns=0.057732 hold_slack_ns=0.012328 ...
   SIGNOFF PASS isernia_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
   14 passed, 0 failed
+
+Run 22, isernia_1200
+~~~~~~~~~~~~~~~~~~~~
+
+``make LEVEL=isernia_1200 signoff`` took 3,067 s. Its three DEFs came out
+as release 1.2's (MD5s 969a6981a7ddcd16ee2a7c658e2dbce1,
+7f16495966d23df0fab5fb4f2d6ffd5c and 25196918685c8c5266b4d062a1228e11), and
+both sign-off runs passed::
+
+  SIGNOFF PASS isernia_1200_base: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  figures: ... synth_cells=41906 ... cell_area_um2=7641 wire_length_um=4.1902e+05 power_mw=100.61 period_ns=0.833 setup_slack_ns=0.034081 hold_slack_ns=0.010472 ...
+  SIGNOFF PASS isernia_1200_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  failed steps: change-views
+  13 passed, 1 failed
+
+The change's views step failed in its model comparison at SS::
+
+  model-compare: the model is 6.1 ps optimistic in build hold at s_build_tdata[23], beyond the tolerance of 1.0 ps
+
+The TT and FF comparisons, run afterwards in the same clone with
+``make -k``, failed the same way (5.6 and 6.0 ps). ``m_result_tvalid``'s
+latest clock-to-output is 0.9 ps (SS), 0.8 ps (TT) and 0.8 ps (FF) later in
+the model than in the flat block, so its optimism is gone; every other
+optimism of the grade's models is at most 0.4 ps.
+
+What stays open
+---------------
+
+* The grade's 6.1 ps hold optimism at ``s_build_tdata[23]``, whose cause is
+  its 61 µm port wire; the grade's layout is frozen.
+* Optimism below the 1.0 ps tolerance on some arcs (0.6 ps at ``isernia``,
+  0.4 ps at the compact level and the grade), half of it not traced.
+* The compact level's window region at 70.9%, above the placement's mean,
+  and its global routes ending with edges over the adjusted capacity, none
+  short of tracks (CD2 in part).
+* The edge-fed drop, 18.51% at the compact level's M7 strap ends, as for
+  the other levels.

@@ -188,6 +188,63 @@ area the standard-cell area without the macros.
      - 0
      - 7,637
      - 11_release_1_2.rst
+   * - 18
+     - ``isernia_compact``, first floorplan, ``make signoff`` without
+       ``--record``: every check passing but the record and the views'
+       reserved-track count (since fixed); model 6.6 ps optimistic
+     - +45.8
+     - 0
+     - +11.4
+     - 1 edge before detailed routing (none short of tracks)
+     - 0
+     - 7,724
+     - 12_compact.rst
+   * - 19
+     - ``isernia_compact``, port buffers at their pins, ``make signoff``
+       without ``--record``: every project check passing, sign-off failing
+       only the record
+     - +48.4
+     - 0
+     - +11.7
+     - 4 edges before detailed routing (none short of tracks)
+     - 0
+     - 7,638
+     - 12_compact.rst
+   * - 20
+     - ``isernia_compact`` release 1.3, ``make LEVEL=isernia_compact signoff
+       SIGNOFF_ARGS=--record`` from a fresh clone at 3378e59: SIGNOFF PASS
+       (28 passed), every project check passing, the DEF of run 19; release
+       run SIGNOFF PASS (29 passed)
+     - +48.4
+     - 0
+     - +11.7
+     - 4 edges before detailed routing (none short of tracks)
+     - 0
+     - 7,638
+     - 12_compact.rst
+   * - 21
+     - ``isernia`` release 1.2 again, ``make signoff`` in the same clone:
+       base and change SIGNOFF PASS (30 passed each), every project check
+       passing, the three DEFs of release 1.2
+     - +57.7
+     - 0
+     - +12.3
+     - none (only the touched nets were routed)
+     - 0
+     - 7,637
+     - 12_compact.rst
+   * - 22
+     - ``isernia_1200`` release 1.2 again, ``make LEVEL=isernia_1200
+       signoff`` in the same clone: base and change SIGNOFF PASS (30 passed
+       each), the three DEFs of release 1.2; 13 of 14 project steps passed,
+       the change's model comparison failing (6.1 ps of hold optimism)
+     - +34.1
+     - 0
+     - +10.5
+     - none (only the touched nets were routed)
+     - 0
+     - 7,641
+     - 12_compact.rst
 
 Runs 8 to 11, 13, 15 and 16 are timed at 0.833 ns. Run 8 is the sign-off command's timing
 alone, so its hold and overflow are those of the released layout.
@@ -196,8 +253,13 @@ The window depth was set from the first synthesis (01_window_depth.rst).
 runs/signoff.csv holds the figures that the sign-off command recorded in
 run 6 for ``isernia``, in run 11 for ``isernia_1200``, and in runs 16 and 17
 for the bases and changes of release 1.2 (runs 14 and 15 recorded the same
-figures, but for the grade's change, which failed in run 15).
+figures, but for the grade's change, which failed in run 15), and in run 20
+for ``isernia_compact``.
 runs/layout.png and runs/spares_isernia.png are the pictures of run 17's
 change, and runs/layout_isernia_1200.png and runs/spares_isernia_1200.png
 those of run 16's, each drawn by ``make signoff`` in its run. runs/grid.png is that of run 6, whose M6 and M7 wiring release
 1.2 keeps.
+runs/layout_isernia_compact.png is the picture of run 20, drawn by ``make
+LEVEL=isernia_compact signoff``, and runs/congestion_isernia_compact_1.png and
+runs/congestion_isernia_compact.png the congestion maps of the placements of
+runs 18 and 19 (``make congestion-map``), reduced to 48 colours.

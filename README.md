@@ -11,7 +11,9 @@ on a seven-layer stack (M1 to M7) for a 943 ps core clock at SS, 0.63 V,
 `isernia_1200` is the same RTL, pins and outline laid out for an 833 ps
 (1.20 GHz) core clock. Release 1.2 gives both levels about 1% spare cells
 and makes one functional change on them in metal only: a probe batch cut by
-a core reset stays open, and STATUS[13] shows it.
+a core reset stays open, and STATUS[13] shows it. Release 1.3 adds the compact
+derivative `isernia_compact`: release 1.2's function, clock and limits on a
+die 22.2% smaller (160.92 x 129.60 um), with masks of its own.
 
 ![routed block: cells in grey, the ten macros named, build and probe stream pins on the west edge in green, result pins on the east edge in orange, ring, scan, clock and reset pins on the south edge in blue](runs/layout.png)
 
@@ -24,35 +26,50 @@ drawn in runs/grid.png (unchanged since release 1.0, since the change keeps
 every layer from M5 up). The pictures are drawn by `make signoff` from the
 final DEF of run 17 (`isernia`) and run 16 (`isernia_1200`).
 
+![routed compact derivative: the same ten macros on the smaller outline, the stream pins below the value macro on the west edge, the result pins on the east edge](runs/layout_isernia_compact.png)
+
+The compact derivative keeps the topology on a core of 156.60 x 125.28 um:
+the value macro in the north-west with the hasher's own region south-east of
+it, the code and translation macros along the north edge with 12 um
+channels, the bitmap banks in the south-east and the window between them.
+The picture is drawn by `make LEVEL=isernia_compact signoff` from the final
+DEF of run 20.
+
 ## Targets and results
 
-The figures of release 1.2 come from the whole `make signoff` of each level
-from commit a2d929a, each in a fresh clone with an empty build folder and an
-empty HOME: `isernia` in run 17 and `isernia_1200` in run 16, recorded in
-runs/signoff.csv and runs/11_release_1_2.rst, and from the project's own
-checks in those runs.
-Release 1.1's figures come from runs 12 and 13. Each level is one flat
-layout, so the sign-off command's timing of the flat block is the flat
-timing.
+The figures of release 1.3's compact derivative come from its whole
+`make LEVEL=isernia_compact signoff SIGNOFF_ARGS=--record` (run 20), and
+those of release 1.2 from the whole `make signoff` of each level from commit
+a2d929a (`isernia` in run 17 and `isernia_1200` in run 16), each in a fresh
+clone with an empty build folder and an empty HOME, recorded in
+runs/signoff.csv, runs/12_compact.rst and runs/11_release_1_2.rst, and from
+the project's own checks in those runs. Runs 21 and 22 rebuilt and signed
+off both levels of release 1.2 again from the release 1.3 commit with the
+same DEFs and figures. Each level is one flat layout, so the sign-off
+command's timing of the flat block is the flat timing. Release 1.1's
+figures are in runs/10_release_1_1.rst.
 
-| Target | Specification | `isernia` 1.2 | `isernia` 1.1 | `isernia_1200` 1.2 | `isernia_1200` 1.1 |
-|---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 30 ps setup and 8 ps hold uncertainty | 943 ps (`isernia`), 833 ps (`isernia_1200`) | setup +57.7 ps, hold +12.3 ps | +57.9 ps, +12.3 ps | setup +34.1 ps, hold +10.5 ps | +33.6 ps, +10.5 ps |
-| Probe latency without bank conflicts | at most 10 cycles | 8 cycles | 8 | 8 cycles | 8 |
-| Uniform random codes | at least 3 codes per cycle | 3.24 | 3.24 | 3.24 | 3.24 |
-| Single hot code | 4 codes per cycle | 4.00 | 4.00 | 4.00 | 4.00 |
-| Size | about 50,000 placed cells, at most 100,000 | 49,237 function cells and 506 spares, 41,863 synthesized | 49,251, 41,678 | 49,309 function cells and 495 spares, 41,906 synthesized | 49,323, 42,022 |
-| Outline | die at most 26,809 um2, 1.25:1 | 182.52 x 146.88 um (26,808.5 um2) | same | same | same |
-| Pins | streams west, results east, ring south; the grade keeps `isernia`'s pins | 627 of 627 on their edge, unchanged | same | the same 627 positions, unchanged | same |
-| Layers | M1 to M7 only | no shape above M7 | same | no shape above M7 | same |
-| Reserved M7 tracks | every third track empty | 0 of 951 hit | 0 of 951 | 0 of 951 hit | 0 of 951 |
-| Grid share of free M6 and M7 tracks | at most 25% | 11.5% | 11.5% | 11.5% | 11.5% |
-| SLVT share | at most 32% of cells | 0.7% (370 of 49,757) | 0.8% | 2.4% (1,190 of 49,818) | 2.4% |
-| Static IR drop | at most 3% per rail | 0.89% (estimate) | 0.89% | 1.02% (estimate) | 1.02% |
-| Power at TT, workload run | none | 88.0 mW (estimate) | 88.0 mW | 100.6 mW (estimate) | 100.6 mW |
-| Router and DRC violations | none | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
-| Line and branch coverage | at least 90% | 99.3% and 98.6% | 99.3% and 98.6% | 99.3% and 98.6% (changed RTL at 0.833 ns) | 99.3% and 98.6% |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | 29 of 30, 15 of 20 |
+| Target | Specification | `isernia` 1.2 | `isernia_1200` 1.2 | `isernia_compact` 1.3 |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 30 ps setup and 8 ps hold uncertainty | 943 ps (`isernia`, `isernia_compact`), 833 ps (`isernia_1200`) | setup +57.7 ps, hold +12.3 ps | setup +34.1 ps, hold +10.5 ps | setup +48.4 ps, hold +11.7 ps |
+| Probe latency without bank conflicts | at most 10 cycles | 8 cycles | 8 cycles | 8 cycles |
+| Uniform random codes | at least 3 codes per cycle | 3.24 | 3.24 | 3.24 |
+| Single hot code | 4 codes per cycle | 4.00 | 4.00 | 4.00 |
+| Size | about 50,000 placed cells, at most 100,000 | 49,237 function cells and 506 spares, 41,863 synthesized | 49,309 function cells and 495 spares, 41,906 synthesized | 49,753 function cells and 484 spares, 41,863 synthesized |
+| Outline | die at most 26,809 um2 (`isernia_compact`: 20,860 um2), 1.25:1 | 182.52 x 146.88 um (26,808.5 um2) | same | 160.92 x 129.60 um (20,855.2 um2, 22.2% smaller) |
+| Utilization, cells and macros over the core | at most 51% at the floorplan (`isernia_compact`: 63 to 65%) | 49.45% at the floorplan | 49.58% at the floorplan | 64.06% at the floorplan, 71.75% placed (68.0% of the free rows at placement) |
+| Pins | streams west, results east, ring south; the grade keeps `isernia`'s pins | 627 of 627 on their edge, unchanged | the same 627 positions, unchanged | 627 of 627 on their edge, at positions of its own |
+| Layers | M1 to M7 only | no shape above M7 | no shape above M7 | no shape above M7 |
+| Reserved M7 tracks | every third track empty | 0 of 951 hit | 0 of 951 hit | 0 of 838 hit |
+| Grid share of free M6 and M7 tracks | at most 25% | 11.5% | 11.5% | 11.6% |
+| SLVT share | at most 32% of cells | 0.7% (370 of 49,757) | 2.4% (1,190 of 49,818) | 1.9% (971 of 50,237) |
+| Static IR drop | at most 3% per rail | 0.89% (estimate) | 1.02% (estimate) | 0.88% (estimate) |
+| Power at TT, workload run | none | 88.0 mW (estimate) | 100.6 mW (estimate) | 88.0 mW (estimate) |
+| Clock skew, sign-off | none | 30.1 ps | 36.7 ps | 20.2 ps; 20.8 ps over the 610 stream port registers, reached 230 to 251 ps after `clk` |
+| Router and DRC violations | none | 0 and 0 | 0 and 0 | 0 and 0 |
+| Line and branch coverage | at least 90% | 99.3% and 98.6% | 99.3% and 98.6% (changed RTL at 0.833 ns) | 99.3% and 98.6% |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 |
+| Timing model against the flat block | not optimistic | within 0.6 ps | 6.1 ps optimistic in hold at `s_build_tdata[23]` (open) | within 0.4 ps |
 
 The change against its base, from the frozen check of each level:
 
@@ -74,38 +91,49 @@ in runs/spares_isernia_1200.png.
 
 ## Status
 
-Release 1.2 is signed off at both levels from commit a2d929a. From a fresh
-clone each, with an empty build folder and an empty HOME, one whole
-sign-off at a time, `make signoff SIGNOFF_ARGS=--record` built release
-1.1's routed block, the base and the change and signed off the base and the
-change with every project check:
+Release 1.3 adds `isernia_compact` and keeps both levels of release 1.2.
+From one fresh clone of commit 3378e59, with an empty build folder and an
+empty HOME, one whole sign-off at a time (runs/12_compact.rst):
 
-- `isernia` (run 17): SIGNOFF PASS isernia_base, 29 passed, and SIGNOFF
-  PASS isernia_eco, 29 passed; the release run gave SIGNOFF PASS
-  isernia_eco, 30 passed.
-- `isernia_1200` (run 16): SIGNOFF PASS isernia_1200_base, 29 passed, and
-  SIGNOFF PASS isernia_1200_eco, 29 passed; the release run gave SIGNOFF
-  PASS isernia_1200_eco, 30 passed.
+- `isernia_compact` (run 20), `make LEVEL=isernia_compact signoff
+  SIGNOFF_ARGS=--record`: SIGNOFF PASS isernia_compact, 28 passed (lock
+  included), with every project check passing (four-state
+  reset, cut batch, scan shift through every chain, layout targets, hold
+  wire share, views, model comparison, pictures); the release run in its own
+  folder: SIGNOFF PASS isernia_compact, 29 passed. The final DEF is that of
+  run 19, byte for byte.
+- `isernia` (run 21), `make signoff`: SIGNOFF PASS isernia_base, 30 passed,
+  and SIGNOFF PASS isernia_eco, 30 passed (lock included), every project
+  check passing; release 1.1's routed block, the base and the change
+  rebuilt byte for byte as release 1.2's.
+- `isernia_1200` (run 22), `make LEVEL=isernia_1200 signoff`: SIGNOFF PASS
+  isernia_1200_base, 30 passed, and SIGNOFF PASS isernia_1200_eco, 30
+  passed, with the three DEFs of release 1.2; 13 of its 14 project steps
+  passed, and the change's views failed their model comparison on the hold
+  optimism at `s_build_tdata[23]` (open, below). Its `m_result_tvalid` arc
+  is now 0.9 ps pessimistic at SS and 0.8 ps at TT and FF.
 
-The frozen check of each base against release 1.1's routed block
-(placement, pins, outline) and of each change against its base (base
-layers, pins, outline, and the layers M5 to M7 with their vias) passed at
-both levels. No check is listed as pending. The repository's RTL stays
-that of release 1.1 (commit 29ac56d), and the change is the patch
-eco/rtl.patch.
-
-An earlier whole run of the grade (run 15, commit 82f8856) failed equiv,
-rtl and gatesim on `batch_open`: the patch had tapped a net that random
-words alone had shown equal to the reset, and which holds a rare AND term
-besides. The patch now also asks for equal support (commit 04724f7), which
-leaves `isernia`'s patch as it was.
+Release 1.2 was signed off at both levels from commit a2d929a (runs 16 and
+17), with the frozen check of each base against release 1.1's routed block
+and of each change against its base. No check of the sign-off command is
+listed as pending. The repository's RTL stays that of release 1.1 (commit
+29ac56d), and the change is the patch eco/rtl.patch, which the compact
+derivative is built from.
 
 Closed: the RTL of every unit and its testbench, the reference and protocol
-models, the constraints of both modes and both levels, the seven-layer stack
-script, the flow from synthesis to GDS with its ECO stage, the spare stage
-and the metal-only change of both levels, and the hand-off views of both
+models, the constraints of both modes and all three levels, the seven-layer
+stack script, the flow from synthesis to GDS with its ECO stage, the spare
+stage and the metal-only change of both release 1.2 levels, the compact
+derivative's outline, floorplan and layout, and the hand-off views of all
 levels. Finding D5 is closed: the cut-batch test fails on release 1.1's RTL
-(`make check-cut-batch-bad`) and passes on the change.
+(`make check-cut-batch-bad`) and passes on the change. Design review
+findings CD1, CD3 and CD4 are closed and CD2 is closed in part
+(doc/design_review.rst). The grade's 2.0 ps optimistic `m_result_tvalid`
+arc is fixed where its cause lay, in how the model is written: the timer
+that writes it left the slew of an input held constant by case analysis out
+of a gate's output slew, which the sign-off timer counts; the model session
+now takes those slews from the sign-off timer, and the arc is 0.9 ps
+pessimistic, with the grade's layout unchanged.
 
 Open and known weak points:
 
@@ -118,7 +146,9 @@ Open and known weak points:
   the free M6 and M7 tracks gets below about 5.5%, because the 0.032 um M7
   straps are the top of the stack. The signed-off figure holds the M7 pins at
   the supply. See doc/specification.rst, section Supply feed. The speed grade
-  drops 11.90% fed in the same way.
+  drops 11.90% fed in the same way, and the compact derivative 18.51% at the
+  M7 ends and 10.47% with the M6 ends too (run 19, doc/integration.rst,
+  section Compact derivative isernia_compact).
 - Four window groups cannot give the requirements' 2.5 codes per cycle. The
   cycle model gives 2.05, because a group holds its slot for 7 cycles, and six
   groups are needed (doc/specification.rst, section Reorder window). The block
@@ -153,12 +183,59 @@ Open and known weak points:
 - With `isernia`'s pins, the grade's global routing ended with overflow on 51
   gcell edges (none short of tracks), which detailed routing cleared, and
   its wire length is 16% above that of its layout with pins of its own.
-- The grade's Liberty model gives a clock-to-output of `m_result_tvalid`
-  2.0 ps shorter than its flat timing at SS (doc/integration.rst, section
-  Speed grade isernia_1200).
+- The grade's Liberty model asks 6.1 ps less hold at `s_build_tdata[23]`
+  than its flat timing at SS (6.0 ps at FF), so `make LEVEL=isernia_1200
+  signoff` fails its model comparison (views step). The port's wire runs
+  61 um from the pin to its first cell, and the model writer times such a
+  wire from an ideal edge at the pin where flat timing puts the constraints'
+  driver in front of it. The grade's layout is frozen; the compact derivative
+  avoids the cause by placing its port buffers at their pins. The optimism
+  was hidden before release 1.3 behind a larger pessimistic difference in the
+  same group of the comparison's table.
+- Below the comparison's 1.0 ps tolerance, the models stay optimistic by up
+  to 0.6 ps on some arcs (`isernia`'s probe hold, and 0.4 ps at the compact
+  derivative), about half from reading the tables between their index points
+  and half from the two timers; that remaining part is not traced further.
+- The compact derivative's global routing ended with up to 11 gcell edges
+  over the router's adjusted capacity (none short of tracks) before
+  detailed routing, which then finished clean; the issue's rule of no
+  overflow is met only in that sense. Its window region between the banks
+  is placed at 70.9%, above the mean of 68.0%, where the plan put the
+  crossbar neighbourhood below it (CD2). Two floorplans were recorded, both
+  on the locked outline.
+- The compact derivative's congestion maps come from OpenROAD's own global
+  router, since the flow's router draws no picture.
 - The hand-off views of release 1.2 are built from the change; the exported
   constraints are release 1.1's, whose bound on every path from `ring_rst_n`
-  covers the new crossing without naming it.
+  covers the new crossing without naming it. The compact derivative's
+  exported constraints name it.
+
+## Release 1.3
+
+Release 1.3 adds the compact derivative `isernia_compact` and is commit
+@@REL. Its flow, constraints and sign-off configurations are those of commit
+3378e59, from which all three levels were run (runs 20 to 22); the release
+commit adds only documents, run records, recorded figures and pictures.
+
+- The level is built from release 1.2's RTL (the repository's RTL with
+  eco/rtl.patch, as make applies it), runs every bench test of the change,
+  and has the limits of `isernia` with the die at most 20,860 um2
+  (signoff/isernia_compact.toml and its locked limits). Its constraints of
+  both modes name the ring reset synchronizer's crossing.
+- The outline is 58 by 58 steps: core 156.60 x 125.28 um, die 160.92 x
+  129.60 um (20,855.2 um2, 22.2% below `isernia`), from 64.06% starting
+  utilization of its own synthesis (doc/specification.rst, section Compact
+  derivative isernia_compact). 12 um bank channels leave 10,782 um2 of free
+  rows; the hasher has a region of its own; every port buffer stands at its
+  pin; 484 spare cells in 44 clusters are placed with the logic, named and
+  counted as in release 1.2.
+- The timing model of every level now takes the sign-off timer's slews at
+  gates with an input held constant, which fixes the grade's
+  `m_result_tvalid` arc, and the model comparison fails on optimism beyond
+  1.0 ps (runs/12_compact.rst, section Timing model).
+- New measurements: `make region-density`, `make unit-areas`,
+  `make port-clock` and `make congestion-map`, and two more bad-input runs,
+  `make model-compare-bad` and `make port-clock-bad`.
 
 ## Release 1.2
 
@@ -247,6 +324,9 @@ build/views; doc/integration.rst describes them. `make LEVEL=isernia_1200 views`
 the speed grade's views into build/isernia_1200/views (release 1.2's into
 build/isernia_1200/change/views), named `isernia_1200`
 in place of `isernia` (for example `isernia_1200_slow.lib`).
+`make LEVEL=isernia_compact views` builds the compact derivative's views into
+build/isernia_compact/views, named `isernia_compact`; `make signoff` of that
+level builds them too.
 
 | view | file |
 |---|---|
@@ -275,8 +355,10 @@ grade's lock, design and bench checks at its period and its early sign-off
 on its synthesized netlist, then the changed RTL of release 1.2 with its
 bench (lock, design, bench, mutants and coverage at 943 ps, and lock, design
 and bench at 833 ps), its four-state reset run, and the cut-batch test on
-the changed RTL and on release 1.1's, where it must fail. It ends with one
-line `N passed, N failed`.
+the changed RTL and on release 1.1's, where it must fail, and last the
+compact derivative's lock and design checks, its early sign-off on its
+placed design and its floorplan check. It ends with one line
+`N passed, N failed`.
 
 | command | result |
 |---|---|
@@ -289,10 +371,18 @@ line `N passed, N failed`.
 | `make signoff` | the whole flow, the base and the change, and a full sign-off run of the base and of the change with the project's own checks (`SIGNOFF_ARGS=--record` or `--release` passes options to the runs) |
 | `make signoff-release-1.1` | release 1.1's layout signed off alone, as it was released |
 | `make model` | the two protocol models (not part of CI) |
+| `make region-density` | placed cell density in each planned region (compact derivative) |
+| `make unit-areas` | placed cell area by unit of a layout (`UNIT_DEF=...`) |
+| `make port-clock` | clock insertion delay and skew at the port registers at SS |
+| `make congestion-map` | congestion map of the placement, drawn by OpenROAD's global router |
+| `make model-compare-bad`, `make port-clock-bad` | the model comparison and the port clock measurement on bad inputs, where they must fail |
 
 `LEVEL=isernia_1200` on any of these builds the speed grade into
 build/isernia_1200, for example `make LEVEL=isernia_1200 signoff`. Its
 floorplan takes the pins of `isernia`'s placed block, which it builds first.
+`LEVEL=isernia_compact` builds the compact derivative into
+build/isernia_compact; its `make signoff` lays it out whole from the changed
+RTL, with its spares, and runs one sign-off with the project's own checks.
 `make path-classes` counts the failing setup paths of a routed block by
 class.
 
@@ -318,7 +408,7 @@ to a copy in build/eco/src; rtl/, tb/ and model/ stay those of release 1.1.
 
 | document | content |
 |---|---|
-| doc/specification.rst | the specification, with its floorplan, clocking, corners, supply feed, the speed grade and the spares and change of release 1.2 |
+| doc/specification.rst | the specification, with its floorplan, clocking, corners, supply feed, the speed grade, the spares and change of release 1.2 and the compact derivative |
 | doc/interface.rst | ports, beat formats, result row, registers, resets and ordering rules |
 | doc/integration.rst | notes for chip integration, the hand-off views, the timing model comparison, the supply feed and the track count |
 | doc/design_review.rst | the review findings, their fixes and the tests that cover them |
