@@ -213,7 +213,7 @@ Open and known weak points:
 ## Release 1.3
 
 Release 1.3 adds the compact derivative `isernia_compact` and is commit
-@@REL. Its flow, constraints and sign-off configurations are those of commit
+83ef12b. Its flow, constraints and sign-off configurations are those of commit
 3378e59, from which all three levels were run (runs 20 to 22); the release
 commit adds only documents, run records, recorded figures and pictures.
 
