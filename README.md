@@ -198,7 +198,7 @@ Open and known weak points:
   and half from the two timers; that remaining part is not traced further.
 - The compact derivative's global routing ended with up to 11 gcell edges
   over the router's adjusted capacity (none short of tracks) before
-  detailed routing, which then finished clean; the issue's rule of no
+  detailed routing, which then finished clean; the rule of no
   overflow is met only in that sense. Its window region between the banks
   is placed at 70.9%, above the mean of 68.0%, where the plan put the
   crossbar neighbourhood below it (CD2). Two floorplans were recorded, both
