@@ -103,7 +103,7 @@ sdc = ["constraints/isernia_1200_eco_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/isernia_1200_shift.sdc"]
+sdc = ["constraints/isernia_1200_eco_shift.sdc"]
 
 [[macro]]
 name = "fakeram7_256x256"

@@ -102,7 +102,7 @@ sdc = ["constraints/isernia_eco_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/isernia_shift.sdc"]
+sdc = ["constraints/isernia_eco_shift.sdc"]
 
 [[macro]]
 name = "fakeram7_256x256"
