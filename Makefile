@@ -41,6 +41,7 @@ ECO_SOURCES   := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv tests/reset_x
 ECO_APPLIED   := $(ECO_SRC)/applied
 ECO_DESIGN    := designs/$(LEVEL)_eco.json
 ECO_FUNC_SDC  := constraints/$(LEVEL)_eco_func.sdc
+ECO_SHIFT_SDC := constraints/$(LEVEL)_eco_shift.sdc
 ECO_CONFIG    := signoff/$(LEVEL)_eco.toml
 BASE_CONFIG   := signoff/$(LEVEL)_base.toml
 # The compact derivative is laid out from the changed RTL itself, so its own
@@ -48,6 +49,7 @@ BASE_CONFIG   := signoff/$(LEVEL)_base.toml
 ifeq ($(LEVEL),isernia_compact)
 ECO_DESIGN    := $(DESIGN_FILE)
 ECO_FUNC_SDC  := $(FUNC_SDC)
+ECO_SHIFT_SDC := $(SHIFT_SDC)
 ECO_CONFIG    := signoff/$(LEVEL).toml
 endif
 ECO_RTL       := $(shell python3 -c 'import json;print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
@@ -73,6 +75,8 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/views.mk
 include flow/change.mk
+include flow/change_views.mk
+include scripts/readback.mk
 include tools/sim.mk
 include scripts/checks.mk
 
@@ -139,6 +143,13 @@ early: $(BUILD)/layout/placed.def
 SIGNOFF_STEPS := signoff-base-run check-reset-x base-scan-shift base-layout-targets \
 	base-hold-wire-share signoff-change-run check-reset-x-eco check-cut-batch check-cut-batch-bad \
 	change-scan-shift change-layout-targets change-hold-wire-share change-views change-pictures
+# the read-back and the model comparison, each seen to fail on a bad input
+ifeq ($(LEVEL),isernia)
+SIGNOFF_STEPS += change-views-readback-bad
+endif
+ifeq ($(LEVEL),isernia_1200)
+SIGNOFF_STEPS += change-model-compare-raw-bad
+endif
 ifeq ($(LEVEL),isernia_compact)
 SIGNOFF_STEPS := signoff-run check-reset-x-eco check-cut-batch check-scan-shift-final check-layout-targets \
 	hold-wire-share views model-compare pictures

@@ -164,60 +164,6 @@ change-hold-wire-share: $(CHANGE_NETLIST) $(CHANGE_SPEF)
 	$(MAKE) --no-print-directory hold-wire-share HOLD_NETLIST=$(CHANGE_NETLIST) HOLD_SPEF=$(CHANGE_SPEF) \
 		CHECK_DIR=$(CHANGE_CHECKS) MODE_SDCS="$(CHANGE_MODE_SDCS)"
 
-# The hand-off views of release 1.2, and the timing model against the block,
-# with the scripts of release 1.1's views. They are written from the
-# change's own files, so that no stage of release 1.1 or of the base is
-# asked for again.
-CHANGE_VIEWS      := $(CHANGE_DIR)/views
-CHANGE_VIEW_ENV   := FINAL_DB=$(CHANGE_DB) FINAL_SPEF=$(CHANGE_SPEF) FINAL_NETLIST=$(CHANGE_NETLIST) \
-	FLOW_SDC=$(ECO_FUNC_SDC) VIEWS=$(CHANGE_VIEWS)
-CHANGE_VIEW_FILES := $(CHANGE_VIEWS)/$(LEVEL).gds $(CHANGE_VIEWS)/$(LEVEL).v $(CHANGE_VIEWS)/$(LEVEL).lef \
-	$(foreach corner,$(VIEW_CORNERS),$(CHANGE_VIEWS)/$(LEVEL)_$(corner).lib) \
-	$(foreach mode,func shift,$(CHANGE_VIEWS)/$(LEVEL)_$(mode).sdc)
-
-change-views: $(CHANGE_VIEW_FILES) $(CHANGE_VIEWS)/model_compare.txt
-
-$(CHANGE_VIEWS)/$(LEVEL).gds: $(CHANGE_GDS)
-	mkdir -p $(CHANGE_VIEWS)
-	cp $< $@
-
-$(CHANGE_VIEWS)/$(LEVEL).v: $(CHANGE_NETLIST)
-	mkdir -p $(CHANGE_VIEWS)
-	cp $< $@
-
-$(CHANGE_VIEWS)/$(LEVEL).lef: $(CHANGE_DB) flow/views.tcl
-	mkdir -p $(CHANGE_VIEWS)
-	$(CHANGE_VIEW_ENV) VIEW=abstract $(call stage_run,$(VIEWS_LIMIT)) flow/views.tcl 2>&1 | tee $(CHANGE_VIEWS)/abstract.log \
-		|| { rm -f $@; exit 1; }
-
-.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(CHANGE_VIEWS)/constant_slews_$(corner).tcl)
-$(CHANGE_VIEWS)/constant_slews_%.tcl: $(CHANGE_NETLIST) $(CHANGE_SPEF) flow/constant_slews.tcl $(CONSTRAINT_FILES)
-	mkdir -p $(CHANGE_VIEWS)
-	$(CHANGE_VIEW_ENV) VIEW_CORNER=$* CONSTANT_SLEWS=$@ $(if $(PIN_CPUS),taskset -c $(PIN_CPUS)) timeout $(VIEWS_LIMIT) \
-		sta -no_init -no_splash -threads $(THREADS) -exit flow/constant_slews.tcl > $(CHANGE_VIEWS)/constant_slews_$*.log 2>&1 \
-		|| { grep '^constant-slews' $(CHANGE_VIEWS)/constant_slews_$*.log >&2; rm -f $@; exit 1; }
-	grep '^constant-slews' $(CHANGE_VIEWS)/constant_slews_$*.log
-
-$(CHANGE_VIEWS)/$(LEVEL)_%.lib: $(CHANGE_DB) $(CHANGE_SPEF) flow/views.tcl $(CHANGE_VIEWS)/constant_slews_%.tcl
-	mkdir -p $(CHANGE_VIEWS)
-	$(CHANGE_VIEW_ENV) VIEW=timing VIEW_CORNER=$* $(call stage_run,$(VIEWS_LIMIT)) flow/views.tcl 2>&1 \
-		| tee $(CHANGE_VIEWS)/timing_$*.log || { rm -f $@ $(CHANGE_VIEWS)/$(LEVEL)_$*.spef; exit 1; }
-
-$(CHANGE_VIEWS)/$(LEVEL)_%.sdc: $(CHANGE_DB) flow/views.tcl
-	mkdir -p $(CHANGE_VIEWS)
-	$(CHANGE_VIEW_ENV) VIEW=constraints VIEW_MODE=$* VIEW_SDC=constraints/$(LEVEL)_$*.sdc \
-		$(call stage_run,$(VIEWS_LIMIT)) flow/views.tcl 2>&1 | tee $(CHANGE_VIEWS)/sdc_$*.log || { rm -f $@; exit 1; }
-
-$(CHANGE_VIEWS)/model_compare_%.txt: $(CHANGE_VIEWS)/$(LEVEL)_%.lib scripts/compare_model.tcl $(CHANGE_NETLIST) $(CHANGE_SPEF)
-	$(CHANGE_VIEW_ENV) MODEL_CORNER=$* MODEL_LIB=$< COMPARE_TABLE=$@ $(if $(PIN_CPUS),taskset -c $(PIN_CPUS)) \
-		timeout $(VIEWS_LIMIT) sta -no_init -no_splash -threads $(THREADS) -exit scripts/compare_model.tcl \
-		> $(CHANGE_VIEWS)/model_compare_$*.log 2>&1 \
-		|| { grep '^model-compare' $(CHANGE_VIEWS)/model_compare_$*.log >&2; rm -f $@; exit 1; }
-
-$(CHANGE_VIEWS)/model_compare.txt: $(foreach corner,$(VIEW_CORNERS),$(CHANGE_VIEWS)/model_compare_$(corner).txt)
-	cat $^ > $@
-	cat $@
-
 # the routed block, and the spares, taken ones marked
 change-pictures: $(CHANGE_DIR)/final.png $(CHANGE_DIR)/spares.png
 

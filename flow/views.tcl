@@ -151,8 +151,12 @@ switch $::env(VIEW) {
       error "views: no slews behind constant inputs at $slews"
     }
     source $slews
-    write_timing_model -library_name $::env(LEVEL)_$corner -cell_name isernia $views/$::env(LEVEL)_$corner.lib
-    puts "views: timing model and parasitics of the $corner corner"
+    # Each pin is driven here from an ideal edge. flow/model_ports.py then
+    # gives the arcs that this makes optimistic the difference to flat timing
+    # behind the constraints' driver.
+    file mkdir $views/raw
+    write_timing_model -library_name $::env(LEVEL)_$corner -cell_name isernia $views/raw/$::env(LEVEL)_$corner.lib
+    puts "views: timing model from ideal edges and parasitics of the $corner corner"
   }
 
   constraints {

@@ -243,14 +243,13 @@ proc clock_of {port_clocks clock_pin port} {
   return [dict get $port_clocks $clock_pin]
 }
 
-# Optimism allowed of the model against the flat block, in ps. The model's
-# tables are read here by linear interpolation between their index points,
-# and the model was timed by another timer than the flat block. Both show on
-# ports where nothing else differs: at isernia's s_probe_tdata[54] the model
-# asks 0.6 ps less hold than the block at the slews behind the BUFx2 driver,
-# and 0.3 ps less with data and clock at 20 ps, an index point of both
-# tables, so about half is interpolation and half the two timers. Beyond
-# 1.0 ps the comparison fails; every optimism above zero is printed.
+# Optimism allowed of the model against the flat block, in ps. With each
+# pin's wire timed behind the driver (flow/model_ports.py), what is left comes
+# from the model's own timer against the sign-off timer and from reading the
+# tables between their index points (scripts/model_residue.py). That part
+# reached 0.8 ps, at the speed grade's m_result_tdata[216] at SS, where 0.45
+# ps of pessimism from the clock pin's wire covered most of it. Beyond 1.0 ps
+# the comparison fails; every optimism above zero is printed.
 set tolerance 1.0
 
 set corner $::env(MODEL_CORNER)
@@ -491,7 +490,7 @@ foreach {group patterns} $port_groups {
 puts "model-compare: $corner corner, cell derate [dict get $cell_derate late] late and [dict get $cell_derate early] early"
 set lines {}
 lappend lines "corner $corner: model [file tail $model_file] against the flat block, in ps"
-lappend lines [format "%-7s %-8s %5s %9s %9s %9s  %-22s %10s  %-22s %s" group check ports model flat largest "at port" optimistic "at port" note]
+lappend lines [format "%-7s %-8s %5s %9s %9s %11s  %-22s %10s  %-22s %s" group check ports model flat pessimistic "at port" optimistic "at port" note]
 foreach {group patterns} $port_groups {
   if {![dict exists $figures $group]} {
     fail "no port of the $group group has a figure in the model or in the block"
@@ -500,8 +499,8 @@ foreach {group patterns} $port_groups {
     set worst [expr {$check eq "out min" ? "min" : "max"}]
     set model ""
     set flat ""
-    set largest ""
-    set largest_port "-"
+    set pessimism ""
+    set pessimism_port "-"
     set optimism ""
     set optimism_port "-"
     set note {}
@@ -519,8 +518,8 @@ foreach {group patterns} $port_groups {
         lappend note "estimate, through SRAM"
       }
       puts [format "port %-22s %-8s model %9s flat %9s" $port $check \
-        [expr {$model_value eq "" ? "-" : [format %.1f $model_value]}] \
-        [expr {$flat_value eq "" ? "-" : [format %.1f $flat_value]}]]
+        [expr {$model_value eq "" ? "-" : [format %.2f $model_value]}] \
+        [expr {$flat_value eq "" ? "-" : [format %.2f $flat_value]}]]
       if {$model_value ne ""} {
         set model [expr {$model eq "" ? $model_value : [tcl::mathfunc::$worst $model $model_value]}]
       }
@@ -528,18 +527,18 @@ foreach {group patterns} $port_groups {
         set flat [expr {$flat eq "" ? $flat_value : [tcl::mathfunc::$worst $flat $flat_value]}]
       }
       if {$model_value ne "" && $flat_value ne ""} {
-        set difference [expr {$model_value - $flat_value}]
-        if {$largest eq "" || abs($difference) > abs($largest)} {
-          set largest $difference
-          set largest_port $port
-        }
         # A model is optimistic where it asks less setup or hold of an
         # input, or gives an output later at its latest or earlier at its
         # earliest than the flat block does.
+        set difference [expr {$model_value - $flat_value}]
         set optimistic [expr {$check eq "out min" ? $difference : -$difference}]
         if {$optimism eq "" || $optimistic > $optimism} {
           set optimism $optimistic
           set optimism_port $port
+        }
+        if {$pessimism eq "" || -$optimistic > $pessimism} {
+          set pessimism [expr {-$optimistic}]
+          set pessimism_port $port
         }
       }
     }
@@ -547,11 +546,11 @@ foreach {group patterns} $port_groups {
       lappend failures [format "the model is %.1f ps optimistic in %s %s at %s, beyond the tolerance of %.1f ps" \
         $optimism $group $check $optimism_port $tolerance]
     }
-    lappend lines [format "%-7s %-8s %5d %9s %9s %9s  %-22s %10s  %-22s %s" $group $check [dict size $ports] \
+    lappend lines [format "%-7s %-8s %5d %9s %9s %11s  %-22s %10s  %-22s %s" $group $check [dict size $ports] \
       [expr {$model eq "" ? "-" : [format %.1f $model]}] \
       [expr {$flat eq "" ? "-" : [format %.1f $flat]}] \
-      [expr {$largest eq "" ? "-" : [format %+.1f $largest]}] \
-      $largest_port [expr {$optimism eq "" ? "-" : [format %+.1f $optimism]}] $optimism_port \
+      [expr {$pessimism eq "" ? "-" : [format %+.1f $pessimism]}] \
+      $pessimism_port [expr {$optimism eq "" ? "-" : [format %+.1f $optimism]}] $optimism_port \
       [join [lsort -unique $note] ", "]]
   }
 }
