@@ -32,14 +32,17 @@ The Makefile builds the views from a clean checkout of the repository with
    * - Liberty
      - Timing model of the block for each corner (SS, TT and FF), each
        written in a session of its own from constraints without
-       ``set_driving_cell`` (section Timing model)
+       ``set_driving_cell``, with each port's wire timed as behind the
+       constraints' driver (section Timing model)
    * - Netlist
      - Verilog netlist of the routed block with the scan chains stitched
    * - SPEF
      - Parasitics of the routed block, from the kit's single set of
        extraction rules
    * - SDC
-     - One constraint file for each mode, ``func`` and ``shift``
+     - One constraint file for each mode, ``func`` and ``shift``, and each
+       sign-off corner, SS and FF, read back against the block's own
+       (section Exported constraints)
    * - Stack script
      - The script that cuts the kit's technology to M1 to M7, so that the
        chip can use the same seven-layer set-up
@@ -50,31 +53,95 @@ The Makefile builds the views from a clean checkout of the repository with
 Timing model
 ------------
 
-The Liberty model of each corner is compared with the flat timing of the
-routed block by ``make model-compare``. It reads the models that
-``make views`` writes and the final netlist and parasitics of the routed
-block, times both with the ``func`` constraints, the cell libraries of the
-corner, a BUFx2 driver on each input and 5 fF on each output, and writes
-``build/views/model_compare.txt``. SS is 0.63 V and 100 C, TT 0.70 V and
-25 C, and FF 0.77 V and 0 C.
+The Liberty model of each corner is written in a session of its own from the
+routed block and its extracted parasitics, under the ``func`` constraints
+without ``set_driving_cell``. SS is 0.63 V and 100 C, TT 0.70 V and 25 C, and
+FF 0.77 V and 0 C. The model covers the ``func`` mode only, in which scan is
+held off, so ``scan_in``, ``scan_en`` and ``test_mode`` have no arc.
 
-Every figure is taken between the pins of the block, after the input
-drivers, and leaves out the clock uncertainty. A setup or hold figure is the
-time before or after the rising edge at the clock pin by which the data must
-be at the port, and a clock-to-output figure runs from that edge to the
-output port. Each row gives the worst port of its group. The model figures
-are interpolated in the model's tables at the slews and loads of the flat
-block. The model's delay tables carry no derate, so a timer applies the cell
-derate of the constraints (1.05 late, 0.95 early) to them, and the model
-figures below include it. Its setup and hold tables already include the
-block's derates. The largest difference is the model figure less the flat
-figure, at the port where the two differ most over the three corners. All
-figures are in ps and come from the run of ``make model-compare`` on the
-layout recorded in runs/07_release_signoff.rst.
+The model assumes what the block's own constraints assume at its pins: each
+input driven by a BUFx2_ASAP7_75t_R from an ideal edge, and each output
+loaded with 5 fF. An input pin's capacitance is that of the whole port net,
+the wire from the pin to the first cells and their pins, for example 8.27 fF
+at the grade's ``s_build_tdata[23]``, whose wire runs 61 µm, and the chip's
+driver sees that lumped load. An output pin's capacitance is likewise the
+wire inside the block (21.3 fF at the grade's ``m_result_tdata[216]``), and
+its arcs are tabled against the whole load from that value up, so a timer
+adds the chip's load to it.
+
+The timer that writes the model drives every pin from an ideal edge. Behind
+the BUFx2 of flat timing a port wire has almost no delay of its own, while
+from an ideal edge the same wire gets its whole wire delay and a slower slew
+at the first cell. At the grade's ``s_build_tdata[23]`` the falling data
+reached its first cell 5.2 ps after the pin with a slew of 70.9 ps, where
+behind the driver it had no delay of its own and a slew of 57.3 ps (SS), so
+the model asked 6.1 ps less hold than the flat block.
+``flow/port_wires.tcl`` therefore times the routed block in the sign-off
+timer twice for each corner, once behind the constraints' driver and once
+from ideal edges at the slews that the driver gives at each pin, and writes
+each port's setup and hold needs and clock-to-output times at the pin.
+``flow/model_ports.py`` gives every arc that the ideal edge made optimistic
+the difference as pessimism, port by port: it raises the setup or hold
+tables of an input by it, and gives each output a copy of its clock-to-output
+arcs lowered by it, which a timer reads for the earliest output only, because
+the latest output takes the largest arc. Where the ideal edge is the more
+pessimistic, as for setup behind a long port wire and for the latest
+outputs, the arc stays as written. The model as the timer wrote it is kept
+in views/raw.
+
+The clock pins have a wire too. From an ideal edge at ``clk`` every clock
+arrival is about 0.3 ps later than behind the driver, which makes the
+earliest outputs and the setup needs optimistic by that much at every port.
+At the three levels the correction adds at most:
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 20 7 14 14 14 10
+   :widths: 22 26 26 26
+
+   * - Arcs
+     - ``isernia``
+     - ``isernia_1200``
+     - ``isernia_compact``
+   * - Setup
+     - 0.27 ps (``ring_in_data[6]``), 107 to 114 ports
+     - 0.27 ps (``ring_in_data[8]``), 78 to 85 ports
+     - 0.24 ps, 144 to 151 ports
+   * - Hold
+     - 0.57 ps (``s_probe_tdata[54]``), 28 to 31 ports
+     - 7.08 ps (``s_build_tdata[23]``), 56 to 61 ports
+     - 0.02 ps (``s_build_tdata[68]``), one port at SS
+   * - Earliest output
+     - 0.38 ps, every output
+     - 0.39 ps, every output
+     - 0.36 ps, every output
+
+A chip that drives a pin with another cell, or through a long wire of its
+own, should time the pin's wire from the block's SPEF, since no Liberty arc
+can follow the driver's strength into the block.
+
+``make model-compare`` compares each corner's model with the flat timing of
+the routed block. It reads the final netlist and parasitics, times the block
+with the ``func`` constraints, and reads the model's tables at the slews and
+loads that the flat block has at its pins. Every figure is taken between the
+pins of the block, after the input drivers, and leaves out the clock
+uncertainty. A setup or hold figure is the time before or after the rising
+edge at the clock pin by which the data must be at the port, and a
+clock-to-output figure runs from that edge to the output port. The model's
+delay tables carry no derate, so a timer applies the cell derate of the
+constraints (1.05 late, 0.95 early) to them, and the model figures below
+include it. Its setup and hold tables already include the block's derates.
+Each row gives the worst port of its group. The model is optimistic where it
+asks less setup or hold of an input, or gives an output later at its latest
+or earlier at its earliest than the flat block. The largest pessimism and
+the worst optimism are taken over the three corners, and a negative
+optimism means that every port of the group is pessimistic by at least that
+much. The comparison fails on optimism beyond 1.0 ps. The figures below are
+those of release 1.2's change of ``isernia`` (build/change/views), in ps,
+from run 23 (runs/13_port_wires.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 7 14 14 14 10 10
 
    * - Group
      - Figure
@@ -82,7 +149,8 @@ layout recorded in runs/07_release_signoff.rst.
      - SS model / flat
      - TT model / flat
      - FF model / flat
-     - Largest difference
+     - Largest pessimism
+     - Worst optimism
    * - Build
      - hold
      - 84
@@ -90,83 +158,95 @@ layout recorded in runs/07_release_signoff.rst.
      - 115.4 / 113.8
      - 99.9 / 99.1
      - 2.6
+     - -0.3
    * - Build
      - setup
      - 84
-     - 138.2 / 138.1
-     - 76.6 / 76.6
-     - 43.6 / 43.6
-     - 1.0
+     - 138.4 / 138.3
+     - 76.8 / 76.8
+     - 43.8 / 43.8
+     - 1.3
+     - +0.1
    * - Build
      - clock to output, max
      - 1
-     - 477.9 / 477.3
-     - 336.2 / 335.6
-     - 257.2 / 256.7
+     - 478.0 / 477.4
+     - 336.2 / 335.7
+     - 257.3 / 256.7
      - 0.6
+     - -0.5
    * - Build
      - clock to output, min
      - 1
-     - 394.3 / 394.5
-     - 282.8 / 282.6
-     - 219.4 / 219.1
-     - 0.3
+     - 394.0 / 394.5
+     - 282.6 / 282.6
+     - 219.1 / 219.1
+     - 0.5
+     - -0.0
    * - Probe
      - hold
      - 74
-     - 144.9 / 145.4
-     - 116.9 / 117.5
-     - 100.2 / 100.5
+     - 145.4 / 145.4
+     - 117.5 / 117.5
+     - 100.5 / 100.5
      - 0.7
+     - +0.1
    * - Probe
      - setup
      - 74
-     - 176.1 / 175.7
-     - 97.7 / 97.7
-     - 56.2 / 56.2
-     - 9.5
+     - 176.2 / 175.8
+     - 97.9 / 97.9
+     - 56.5 / 56.5
+     - 9.4
+     - +0.1
    * - Probe
      - clock to output, max
      - 1
-     - 544.1 / 544.3
-     - 385.0 / 384.8
-     - 298.7 / 298.2
-     - 0.5
+     - 544.9 / 544.4
+     - 385.3 / 384.9
+     - 299.0 / 298.2
+     - 0.8
+     - -0.4
    * - Probe
      - clock to output, min
      - 1
-     - 420.5 / 420.7
-     - 300.1 / 299.8
-     - 232.0 / 231.8
-     - 0.4
+     - 420.6 / 421.1
+     - 300.0 / 299.9
+     - 231.6 / 231.8
+     - 0.5
+     - +0.0
    * - Result
      - clock to output, max
      - 362
-     - 555.5 / 555.3
-     - 393.1 / 393.0
-     - 304.0 / 303.7
-     - 0.9
+     - 556.3 / 555.3
+     - 393.5 / 393.0
+     - 304.3 / 303.7
+     - 1.0
+     - -0.3
    * - Result
      - clock to output, min
      - 362
-     - 309.6 / 309.4
-     - 222.8 / 222.5
-     - 173.3 / 173.1
-     - 0.5
+     - 309.3 / 309.4
+     - 222.5 / 222.5
+     - 173.0 / 173.1
+     - 0.8
+     - -0.0
    * - Result
      - hold
      - 1
-     - 130.9 / 130.6
+     - 131.0 / 130.6
      - 108.3 / 107.9
      - 94.9 / 94.6
      - 0.4
+     - -0.3
    * - Result
      - setup
      - 1
-     - 120.1 / 120.2
-     - 71.5 / 71.7
-     - 45.3 / 45.5
-     - 0.2
+     - 120.3 / 120.2
+     - 71.6 / 71.7
+     - 45.5 / 45.5
+     - 0.0
+     - -0.0
    * - Ring
      - hold
      - 17
@@ -174,75 +254,89 @@ layout recorded in runs/07_release_signoff.rst.
      - 50.9 / 50.4
      - 44.9 / 44.3
      - 13.7
+     - -0.3
    * - Ring
      - setup
      - 17
-     - 555.5 / 555.3
-     - 356.7 / 356.5
-     - 244.6 / 244.6
-     - 0.5
-   * - Ring
-     - clock to output, max
-     - 17
-     - 308.2 / 307.6
-     - 213.9 / 213.3
-     - 161.6 / 161.0
+     - 556.0 / 555.6
+     - 356.9 / 356.6
+     - 244.8 / 244.6
      - 0.7
+     - -0.1
+   * - Ring
+     - clock to output, max
+     - 17
+     - 308.2 / 307.7
+     - 214.0 / 213.4
+     - 161.7 / 161.0
+     - 0.7
+     - -0.5
    * - Ring
      - clock to output, min
      - 17
-     - 255.3 / 255.1
-     - 180.0 / 179.6
-     - 136.9 / 136.5
-     - 0.4
+     - 255.1 / 255.1
+     - 179.6 / 179.7
+     - 136.5 / 136.5
+     - 0.1
+     - -0.0
    * - Scan
      - clock to output, max
      - 8
-     - 634.7 / 633.6
-     - 443.0 / 442.0
-     - 338.7 / 338.1
-     - 1.1
+     - 635.0 / 634.0
+     - 443.2 / 442.3
+     - 338.8 / 338.3
+     - 1.2
+     - -0.2
    * - Scan
      - clock to output, min
      - 8
-     - 303.8 / 303.6
-     - 210.0 / 209.6
-     - 156.8 / 156.5
-     - 0.4
+     - 303.5 / 303.6
+     - 209.6 / 209.6
+     - 156.4 / 156.5
+     - 0.7
+     - -0.0
 
 No port path passes through an SRAM macro, because every port is
 registered, so no figure in the table rests on the typical-only macro views.
-The model agrees with the flat block within 1.1 ps on every port except
-three. ``s_probe_tlast`` differs by up to 9.5 ps at SS, 6.4 ps at TT and 4.9 ps
-at FF, and ``s_build_tvalid`` by up to 2.6 ps. The layout tool that writes
-the model times the AO33x2 and OA33x2 cells on those paths some ps apart
-from the sign-off timer, and the model follows the layout tool.
-``ring_in_data[6]`` needs 13.7 ps more hold in the model than in the flat
-block at SS, and 6.4 and 6.7 ps more at TT and FF. Its paths run through
-AO32x1 cells of the same family, but the difference was not traced further.
-In each case the model asks more of the chip than the flat block does.
+The largest pessimism is at ``s_probe_tlast`` (setup, 9.4 ps at SS, 6.3 ps at
+TT and 4.9 ps at FF), ``s_build_tvalid`` (hold, 2.6 ps) and ``ring_in_data[6]``
+(hold, 13.7 ps at SS and 6.4 and 6.7 ps at TT and FF). The layout tool that
+writes the model times the AO33x2 and OA33x2 cells on the first two paths
+some ps apart from the sign-off timer, and the model follows the layout
+tool. The ring paths run through AO32x1 cells of the same family, but the
+difference was not traced further.
 
-The resets are not in the table. The block bounds
-``rst_n`` and ``ring_rst_n`` by a maximum delay of one core period from the
-port, which a Liberty model can't hold. The model gives a setup arc to the
-clock in its place and no hold arc, so the chip keeps its own bound on the
-resets. ``scan_out`` is untimed in ``func``, but the model is written without
-that false path and carries its arcs, so its flat figures in the table are
-the arrivals at the port. ``s_build_tdata[80..127]``, ``scan_in``,
-``scan_en`` and ``test_mode`` have no arc in the model.
+The optimism left after the port wire correction is at most 0.1 ps at
+``isernia`` (setup at ``s_probe_tdata[59]``, FF), 0.3 ps at ``isernia_1200``
+(latest output of ``m_result_tdata[216]``, SS) and 0.1 ps at
+``isernia_compact`` (hold at ``s_probe_tdata[19]``, SS).
+``python3 scripts/model_residue.py VIEWS`` splits each group's worst case into
+the port wire, the pessimism added for it and the rest, which is the model's
+timer against the sign-off timer and the reading of the tables between their
+index points. At ``m_result_tdata[216]`` the rest is 0.8 ps, of which the
+clock pin's wire hides 0.45 ps. That output's wire inside the block is 21.3
+fF, the model's pin capacitance, and its delay tables step from 23.04 to
+46.08 fF, so the comparison reads them at 26.3 fF. Timed by the sign-off
+timer from ideal edges at a clock slew of 20 ps, an index point, the latest
+output comes 0.06 ps later than the model at 23.04 fF and 0.16 ps earlier at
+46.08 fF, and 0.79 ps later than the model's linear reading at 26.3 fF, so
+the rest is the reading of the tables between their index points, and the
+two timers agree within 0.2 ps. Every other rest is at most 0.15 ps and was
+not traced further.
 
-Since release 1.3 the comparison also gives, for each group, the model's
-worst optimism and its port: how much less setup or hold the model asks of
-an input, or how much later its latest or earlier its earliest output
-comes, than the flat block. It fails beyond 1.0 ps. About half of such small
-differences comes from reading the tables between their index points and
-half from the two timers: at ``s_probe_tdata[54]`` the model asks 0.6 ps less
-hold than the block behind the BUFx2 driver and 0.3 ps less at 20 ps of
-data and clock slew, an index point of both tables. The outputs of gates
-with an input held constant by case analysis or a tie cell take the slews
-that the sign-off timer gives them (flow/constant_slews.tcl), because the
-timer that writes the model leaves a constant input's arc out of a gate's
-output slew.
+The outputs of gates with an input held constant by case analysis or a tie
+cell take the slews that the sign-off timer gives them
+(flow/constant_slews.tcl), because the timer that writes the model leaves a
+constant input's arc out of a gate's output slew.
+
+The resets are not in the table. The block bounds ``rst_n`` and
+``ring_rst_n`` by a maximum delay of one core period from the port, which a
+Liberty model can't hold. The model gives a setup arc to the clock in its
+place and no hold arc, so the chip keeps its own bound on the resets.
+``scan_out`` is untimed in ``func``, but the model is written without that
+false path and carries its arcs, so its flat figures in the table are the
+arrivals at the port. ``s_build_tdata[80..127]``, ``scan_in``, ``scan_en``
+and ``test_mode`` have no arc in the model.
 
 An earlier layout drove 36 of the ``m_result_tkeep`` outputs from buffers on
 the nets of four other ``m_result_tkeep`` ports, because synthesis shares one
@@ -250,6 +344,35 @@ register among the ten equal bits of each lane. The model then carried the
 load of those four ports into the others' arcs and gave clock-to-output
 delays up to 409 ps slower than the flat block at SS. Every output now has a
 port buffer of its own, which removed the difference.
+
+Exported constraints
+--------------------
+
+The constraints of each mode are handed off once for each sign-off corner,
+``isernia_func_slow.sdc``, ``isernia_func_fast.sdc``,
+``isernia_shift_slow.sdc`` and ``isernia_shift_fast.sdc``. The port budgets
+count from the register whose clock arrival is nearest the mean of the
+block's registers, and the constraints pick that register in the session
+that reads them. The layout tool picks another register than the sign-off
+timer, and the slow and fast corners pick different ones, so a single file
+written by the layout tool gave up to 4.4 ps more setup slack on ``clk`` at
+FF than the block's own constraints. Each file is therefore written by the
+sign-off timer with its corner alone loaded (flow/export_sdc.tcl), and names
+the register that sign-off uses there.
+
+The views step reads each file back into the sign-off timer with the routed
+block and its SPEF, beside the level's own constraints of that mode, one
+session for each side, mode and corner (scripts/sdc_readback.tcl). It fails
+unless the worst setup and hold slack of every path group, each clock and
+the group of the maximum-delay bounds, agree within 0.01 ps, and the number
+of endpoints in each group is the same. A copy of the export without the
+bound on the ``u_ring.u_req_sync`` crossing and a copy without ``ring_clk``
+each fail it (``make change-views-readback-bad``, a step of ``make signoff``).
+
+Release 1.2's change is exported with its own constraints in both modes, so
+the exported constraints of ``isernia`` and ``isernia_1200`` name the ring
+reset synchronizer's crossing into ``u_ring_active_sync``, as those of
+``isernia_compact`` do.
 
 Pins
 ----
@@ -590,13 +713,12 @@ block does. Until release 1.3 the model's latest clock-to-output of
 the timer that writes the model left out the slew of a NAND2 input held
 constant by ``test_mode``, which the sign-off timer counts; the model now
 takes those slews from the sign-off timer (section Timing model), and the
-arc is 0.9 ps pessimistic. On the optimistic side, the grade's model asks
-6.1 ps less hold at ``s_build_tdata[23]`` than its flat timing at SS (5.6 ps
-at TT, 6.0 ps at FF), so the chip should keep 6.1 ps of hold margin at
-``s_build_*`` inputs of the grade. That port's wire runs 61 µm from the pin
-to its first cell, and the model times it from an ideal edge at the pin
-where flat timing puts the constraints' BUFx2 in front of it; the grade's
-layout is frozen, so this stays open.
+arc is 0.9 ps pessimistic. Until release 1.4 the grade's model asked 6.1 ps
+less hold at ``s_build_tdata[23]`` than its flat timing at SS (5.6 ps at TT,
+6.0 ps at FF), because that port's wire runs 61 µm from the pin to its first
+cell and the model's timer drove it from an ideal edge. The model now carries
+7.08 ps more hold there at SS (6.56 and 6.39 ps at TT and FF, section Timing
+model), its worst optimism is 0.3 ps, and the grade's layout is unchanged.
 
 Release 1.2
 -----------
@@ -615,8 +737,9 @@ it). At power-up both reset pins must be low together for at least two
 ``clk`` cycles (doc/interface.rst, section Resets), which the chip's reset
 sequence must guarantee. ``ring_rst_n`` now also reaches a synchronizer in
 the ``clk`` domain, whose first stage is bound like the other reset inputs.
-The exported constraints of each mode are those of release 1.1, whose
-bound on every path from ``ring_rst_n`` already covers it.
+Since release 1.4 the change is exported with its own constraints in both
+modes, which name that crossing (section Exported constraints); release
+1.1's bound on every path from ``ring_rst_n`` already covered it.
 
 Compact derivative isernia_compact
 ----------------------------------
@@ -648,12 +771,12 @@ mean stream arrival sees the compact block within 0.5 ps of it.
 
 ``make LEVEL=isernia_compact model-compare`` compares the level's models with
 its flat timing as in section Timing model. On the layout of run 19 the model
-is nowhere more than 0.4 ps optimistic at any corner (at FF, on the earliest
-clock-to-output of ``s_build_tready``, ``m_result_tkeep[18]``,
-``ring_out_data[14]`` and ``scan_out[7]``), within the comparison's 1.0 ps
-tolerance, and the largest differences, on the side that asks more of the
-chip, are hold at ``s_probe_tvalid`` and setup at ``s_build_tlast`` (5.5 ps
-each at SS).
+was up to 0.4 ps optimistic at FF on the earliest clock-to-output of every
+output, which the clock pin's wire caused. With the port wire correction of
+release 1.4 it is nowhere more than 0.1 ps optimistic (hold at
+``s_probe_tdata[19]``, SS), and the largest differences, on the side that
+asks more of the chip, are setup at ``s_build_tlast`` (5.7 ps at SS) and
+hold at ``s_probe_tvalid`` (5.5 ps at SS).
 
 The block draws 125.8 mA on each rail (88.04 mW at 0.70 V in the sign-off
 power run). With the M7 pins held at the supply the drop is 0.88%. Fed at the

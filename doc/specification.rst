@@ -1397,7 +1397,10 @@ value macro, 363 result pins on the east edge
 nearest its pin, fixed once legal, so that no long wire lies between a port
 and its first cell: a timing model times such a wire from an ideal edge at
 the pin and flat timing behind the driving cell, and the two differed by up
-to 6.6 ps on an 89 µm port net in the first floorplan.
+to 6.6 ps on an 89 µm port net in the first floorplan. Since release 1.4
+the model carries such a difference as pessimism on the port's arcs
+(doc/integration.rst, section Timing model), and short port wires keep it
+small.
 
 The grid keeps ``isernia``'s rule (M5, M6 and M7 straps, within a quarter of
 the free M6 and M7 tracks) on the new outline: 428 of 3,701 free M6 and M7

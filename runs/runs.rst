@@ -245,8 +245,45 @@ area the standard-cell area without the macros.
      - 0
      - 7,641
      - 12_compact.rst
+   * - 23
+     - ``isernia`` release 1.2 with release 1.4's views, ``make signoff
+       SIGNOFF_ARGS=--record`` from a fresh clone at bd2c3b8: base and
+       change SIGNOFF PASS (29 passed each), all 15 project steps passing,
+       the three DEFs of release 1.2; release run of the change SIGNOFF PASS
+       (30 passed)
+     - +57.7
+     - 0
+     - +12.3
+     - none (only the touched nets were routed)
+     - 0
+     - 7,637
+     - 13_port_wires.rst
+   * - 24
+     - ``isernia_1200`` release 1.2 with release 1.4's views, ``make
+       LEVEL=isernia_1200 signoff SIGNOFF_ARGS=--record`` in the same clone:
+       base and change SIGNOFF PASS (29 passed each), all 15 project steps
+       passing, the three DEFs of release 1.2; release run of the change
+       SIGNOFF PASS (30 passed)
+     - +34.1
+     - 0
+     - +10.5
+     - none (only the touched nets were routed)
+     - 0
+     - 7,641
+     - 13_port_wires.rst
+   * - 25
+     - ``isernia_compact`` release 1.3 with release 1.4's views, ``make
+       LEVEL=isernia_compact signoff`` in the same clone: SIGNOFF PASS (29
+       passed), all 9 project steps passing, the DEF of release 1.3
+     - +48.4
+     - 0
+     - +11.7
+     - 4 edges before detailed routing (none short of tracks)
+     - 0
+     - 7,638
+     - 13_port_wires.rst
 
-Runs 8 to 11, 13, 15 and 16 are timed at 0.833 ns. Run 8 is the sign-off command's timing
+Runs 8 to 11, 13, 15, 16, 22 and 24 are timed at 0.833 ns. Run 8 is the sign-off command's timing
 alone, so its hold and overflow are those of the released layout.
 
 The window depth was set from the first synthesis (01_window_depth.rst).
@@ -254,7 +291,9 @@ runs/signoff.csv holds the figures that the sign-off command recorded in
 run 6 for ``isernia``, in run 11 for ``isernia_1200``, and in runs 16 and 17
 for the bases and changes of release 1.2 (runs 14 and 15 recorded the same
 figures, but for the grade's change, which failed in run 15), and in run 20
-for ``isernia_compact``.
+for ``isernia_compact``; runs 23 and 24 recorded the changes of both
+release 1.2 levels again, whose shift mode now names the ring reset
+crossing (two more excepted endpoints each).
 runs/layout.png and runs/spares_isernia.png are the pictures of run 17's
 change, and runs/layout_isernia_1200.png and runs/spares_isernia_1200.png
 those of run 16's, each drawn by ``make signoff`` in its run. runs/grid.png is that of run 6, whose M6 and M7 wiring release

@@ -53,7 +53,7 @@ isernia_1200_eco,bench_uniform_codes_per_cycle,3.241
 isernia_1200_eco,cell_area_um2,7640.97
 isernia_1200_eco,core_area_um2,25404.2
 isernia_1200_eco,die_area_um2,26808.5
-isernia_1200_eco,excepted_endpoints,6512
+isernia_1200_eco,excepted_endpoints,6514
 isernia_1200_eco,exceptions,21
 isernia_1200_eco,hold_slack_ns,0.010472
 isernia_1200_eco,max_delays_ns,6.833
@@ -101,7 +101,7 @@ isernia_eco,bench_uniform_codes_per_cycle,3.241
 isernia_eco,cell_area_um2,7636.86
 isernia_eco,core_area_um2,25404.2
 isernia_eco,die_area_um2,26808.5
-isernia_eco,excepted_endpoints,6510
+isernia_eco,excepted_endpoints,6512
 isernia_eco,exceptions,21
 isernia_eco,hold_slack_ns,0.012328
 isernia_eco,max_delays_ns,6.943

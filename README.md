@@ -13,7 +13,11 @@ on a seven-layer stack (M1 to M7) for a 943 ps core clock at SS, 0.63 V,
 and makes one functional change on them in metal only: a probe batch cut by
 a core reset stays open, and STATUS[13] shows it. Release 1.3 adds the compact
 derivative `isernia_compact`: release 1.2's function, clock and limits on a
-die 22.2% smaller (160.92 x 129.60 um), with masks of its own.
+die 22.2% smaller (160.92 x 129.60 um), with masks of its own. Release 1.4
+changes only the hand-off views of all three levels: the Liberty models time
+each port's wire as flat timing does behind the constraints' driver, and the
+exported constraints, one file per mode and sign-off corner, time the block
+as its own constraints do.
 
 ![routed block: cells in grey, the ten macros named, build and probe stream pins on the west edge in green, result pins on the east edge in orange, ring, scan, clock and reset pins on the south edge in blue](runs/layout.png)
 
@@ -45,9 +49,11 @@ clone with an empty build folder and an empty HOME, recorded in
 runs/signoff.csv, runs/12_compact.rst and runs/11_release_1_2.rst, and from
 the project's own checks in those runs. Runs 21 and 22 rebuilt and signed
 off both levels of release 1.2 again from the release 1.3 commit with the
-same DEFs and figures. Each level is one flat layout, so the sign-off
-command's timing of the flat block is the flat timing. Release 1.1's
-figures are in runs/10_release_1_1.rst.
+same DEFs and figures, and runs 23 to 25 of release 1.4 (commit bd2c3b8,
+runs/13_port_wires.rst) did so for all three levels, which gives the rows of
+the timing model and the exported constraints. Each level is one flat
+layout, so the sign-off command's timing of the flat block is the flat
+timing. Release 1.1's figures are in runs/10_release_1_1.rst.
 
 | Target | Specification | `isernia` 1.2 | `isernia_1200` 1.2 | `isernia_compact` 1.3 |
 |---|---|---|---|---|
@@ -69,7 +75,8 @@ figures are in runs/10_release_1_1.rst.
 | Router and DRC violations | none | 0 and 0 | 0 and 0 | 0 and 0 |
 | Line and branch coverage | at least 90% | 99.3% and 98.6% | 99.3% and 98.6% (changed RTL at 0.833 ns) | 99.3% and 98.6% |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 |
-| Timing model against the flat block | not optimistic | within 0.6 ps | 6.1 ps optimistic in hold at `s_build_tdata[23]` (open) | within 0.4 ps |
+| Timing model against the flat block (release 1.4) | not optimistic | at most 0.09 ps optimistic (0.6 ps in release 1.3) | at most 0.34 ps optimistic (6.1 ps in hold at `s_build_tdata[23]` in release 1.3) | at most 0.13 ps optimistic (0.4 ps in release 1.3) |
+| Exported constraints against the level's own (release 1.4) | none | equal worst setup and hold slack and endpoints in every path group, both modes, SS and FF | the same | the same |
 
 The change against its base, from the frozen check of each level:
 
@@ -91,28 +98,28 @@ in runs/spares_isernia_1200.png.
 
 ## Status
 
-Release 1.3 adds `isernia_compact` and keeps both levels of release 1.2.
-From one fresh clone of commit 3378e59, with an empty build folder and an
-empty HOME, one whole sign-off at a time (runs/12_compact.rst):
+Release 1.4 changes the hand-off views of all three levels and keeps their
+layouts. From one fresh clone of commit bd2c3b8, with an empty build folder
+and an empty HOME, one whole sign-off at a time (runs/13_port_wires.rst):
 
-- `isernia_compact` (run 20), `make LEVEL=isernia_compact signoff
-  SIGNOFF_ARGS=--record`: SIGNOFF PASS isernia_compact, 28 passed (lock
-  included), with every project check passing (four-state
-  reset, cut batch, scan shift through every chain, layout targets, hold
-  wire share, views, model comparison, pictures); the release run in its own
-  folder: SIGNOFF PASS isernia_compact, 29 passed. The final DEF is that of
-  run 19, byte for byte.
-- `isernia` (run 21), `make signoff`: SIGNOFF PASS isernia_base, 30 passed,
-  and SIGNOFF PASS isernia_eco, 30 passed (lock included), every project
-  check passing; release 1.1's routed block, the base and the change
-  rebuilt byte for byte as release 1.2's.
-- `isernia_1200` (run 22), `make LEVEL=isernia_1200 signoff`: SIGNOFF PASS
-  isernia_1200_base, 30 passed, and SIGNOFF PASS isernia_1200_eco, 30
-  passed, with the three DEFs of release 1.2; 13 of its 14 project steps
-  passed, and the change's views failed their model comparison on the hold
-  optimism at `s_build_tdata[23]` (open, below). Its `m_result_tvalid` arc
-  is now 0.9 ps pessimistic at SS and 0.8 ps at TT and FF.
+- `isernia` (run 23), `make signoff SIGNOFF_ARGS=--record`: SIGNOFF PASS
+  isernia_base, 29 passed, and SIGNOFF PASS isernia_eco, 29 passed (lock
+  included), with all 15 project steps passing, the views' constraint
+  read-back and its bad inputs among them; the release run of the change in
+  its own folder: SIGNOFF PASS isernia_eco, 30 passed. Release 1.1's routed block, the base and the
+  change were rebuilt byte for byte as release 1.2's.
+- `isernia_1200` (run 24), `make LEVEL=isernia_1200 signoff
+  SIGNOFF_ARGS=--record`: SIGNOFF PASS isernia_1200_base, 29 passed, and
+  SIGNOFF PASS isernia_1200_eco, 29 passed, with all 15 project steps
+  passing, the model comparison of the corrected models and that of the
+  model as the timer wrote it, which must fail, among them; the release run
+  of the change: SIGNOFF PASS isernia_1200_eco, 30 passed. The three DEFs are release 1.2's.
+- `isernia_compact` (run 25), `make LEVEL=isernia_compact signoff`:
+  SIGNOFF PASS isernia_compact, 29 passed (lock and record included), with
+  all 9 project steps passing; the final DEF is release 1.3's, byte for
+  byte.
 
+Release 1.3 added `isernia_compact` from commit 3378e59 (runs 20 to 22).
 Release 1.2 was signed off at both levels from commit a2d929a (runs 16 and
 17), with the frozen check of each base against release 1.1's routed block
 and of each change against its base. No check of the sign-off command is
@@ -133,7 +140,14 @@ arc is fixed where its cause lay, in how the model is written: the timer
 that writes it left the slew of an input held constant by case analysis out
 of a gate's output slew, which the sign-off timer counts; the model session
 now takes those slews from the sign-off timer, and the arc is 0.9 ps
-pessimistic, with the grade's layout unchanged.
+pessimistic, with the grade's layout unchanged. The grade's 6.1 ps hold
+optimism at `s_build_tdata[23]` is closed in the same place: the model's
+timer drives every pin from an ideal edge, and the model now carries, port
+by port, the difference to flat timing behind the constraints' driver
+(doc/integration.rst, section Timing model). The exported constraints of
+every level give the worst setup and hold slack of the level's own
+constraints in every path group, and those of release 1.2's change name the
+ring reset crossing in both modes.
 
 Open and known weak points:
 
@@ -183,19 +197,17 @@ Open and known weak points:
 - With `isernia`'s pins, the grade's global routing ended with overflow on 51
   gcell edges (none short of tracks), which detailed routing cleared, and
   its wire length is 16% above that of its layout with pins of its own.
-- The grade's Liberty model asks 6.1 ps less hold at `s_build_tdata[23]`
-  than its flat timing at SS (6.0 ps at FF), so `make LEVEL=isernia_1200
-  signoff` fails its model comparison (views step). The port's wire runs
-  61 um from the pin to its first cell, and the model writer times such a
-  wire from an ideal edge at the pin where flat timing puts the constraints'
-  driver in front of it. The grade's layout is frozen; the compact derivative
-  avoids the cause by placing its port buffers at their pins. The optimism
-  was hidden before release 1.3 behind a larger pessimistic difference in the
-  same group of the comparison's table.
+- The timing models assume the constraints' BUFx2 at every input and 5 fF
+  at every output. A port's wire is timed as behind that driver, and where
+  the model's timer was optimistic the difference is added per port as
+  pessimism (up to 7.08 ps of hold at the grade's `s_build_tdata[23]`). A
+  chip that drives a pin otherwise should time the pin's wire from the SPEF.
 - Below the comparison's 1.0 ps tolerance, the models stay optimistic by up
-  to 0.6 ps on some arcs (`isernia`'s probe hold, and 0.4 ps at the compact
-  derivative), about half from reading the tables between their index points
-  and half from the two timers; that remaining part is not traced further.
+  to 0.34 ps (the grade's latest output of `m_result_tdata[216]` at SS) and
+  0.13 and 0.09 ps at the compact derivative and `isernia`. The grade's case is the
+  linear reading of a delay table between index points 23 fF apart, as a
+  run at the index points showed; rests of 0.15 ps and less were not traced
+  (doc/integration.rst, section Timing model).
 - The compact derivative's global routing ended with up to 11 gcell edges
   over the router's adjusted capacity (none short of tracks) before
   detailed routing, which then finished clean; the rule of no
@@ -205,10 +217,36 @@ Open and known weak points:
   on the locked outline.
 - The compact derivative's congestion maps come from OpenROAD's own global
   router, since the flow's router draws no picture.
-- The hand-off views of release 1.2 are built from the change; the exported
-  constraints are release 1.1's, whose bound on every path from `ring_rst_n`
-  covers the new crossing without naming it. The compact derivative's
-  exported constraints name it.
+- The exported constraints come as one file per mode and sign-off corner,
+  because the port budgets count from a register that the constraints pick
+  per corner, and each file reproduces sign-off's timing at its own corner
+  only.
+
+## Release 1.4
+
+Release 1.4 corrects the hand-off views of all three levels and is the
+commit that adds this section. Its flow, constraints and sign-off
+configurations are those of commit bd2c3b8, from which all three levels
+were run (runs 23 to 25); the release commit adds only documents, run
+records and recorded figures. Every level's routed block is that of its
+release, byte for byte.
+
+- The Liberty models time each port's wire as flat timing does behind the
+  constraints' BUFx2. The sign-off timer times the routed block behind the
+  driver and from ideal edges (flow/port_wires.tcl), and each arc that the
+  model's timer made optimistic gets the difference as pessimism, port by
+  port (flow/model_ports.py). The worst optimism falls from 6.1 to 0.34 ps
+  at the grade, from 0.6 to 0.09 ps at `isernia` and from 0.4 to 0.13 ps at
+  the compact derivative, and the comparison gives per group the largest
+  pessimism beside the worst optimism.
+- The constraints of each mode are exported once for SS and once for FF by
+  the sign-off timer, and read back against the level's own in the views
+  step, which fails on any difference of worst slack or endpoint count in a
+  path group (`make change-views-readback-bad` shows it failing).
+- The shift mode of release 1.2's change at `isernia` and `isernia_1200` is
+  timed and exported with the ring reset crossing into
+  `u_ring_active_sync`, in its sign-off configuration too, so those two
+  configurations were recorded again and run with `--release`.
 
 ## Release 1.3
 
@@ -335,10 +373,11 @@ level builds them too.
 | Liberty timing model at SS, TT and FF | `isernia_slow.lib`, `isernia_typical.lib`, `isernia_fast.lib` |
 | Netlist with the scan chains | `isernia.v` |
 | Parasitics at each corner | `isernia_slow.spef`, `isernia_typical.spef`, `isernia_fast.spef` |
-| Constraints of each mode | `isernia_func.sdc`, `isernia_shift.sdc` |
+| Constraints of each mode at SS and FF, written by the sign-off timer and read back against the block's own | `isernia_func_slow.sdc`, `isernia_func_fast.sdc`, `isernia_shift_slow.sdc`, `isernia_shift_fast.sdc`, `readback_func/sdc_readback.txt`, `readback_shift/sdc_readback.txt` |
 | Stack script | `flow/stack.tcl` (`make kit` writes the seven-layer kit into build/kit) |
 | Per-layer count of reserved, power and signal tracks | `track_count.txt` (`make check-layout-targets`) |
 | Timing model against the flat block | `model_compare.txt` (`make model-compare`) |
+| Port wires behind the driver and from an ideal edge, and the pessimism added to the model | `port_wires_slow.txt`, `port_wires_typical.txt`, `port_wires_fast.txt` |
 
 ## Building
 
@@ -376,6 +415,9 @@ placed design and its floorplan check. It ends with one line
 | `make port-clock` | clock insertion delay and skew at the port registers at SS |
 | `make congestion-map` | congestion map of the placement, drawn by OpenROAD's global router |
 | `make model-compare-bad`, `make port-clock-bad` | the model comparison and the port clock measurement on bad inputs, where they must fail |
+| `make change-views-readback-bad` | the read-back of the exported constraints on copies without a bound or without `ring_clk`, where it must fail (a step of `make signoff`) |
+| `make LEVEL=isernia_1200 change-model-compare-raw-bad` | the model comparison on the grade's model as the timer wrote it, from ideal edges, where it must fail (a step of that level's `make signoff`) |
+| `python3 scripts/model_residue.py build/change/views` | the pessimism added for the port wires, and the sources of the model's remaining optimism |
 
 `LEVEL=isernia_1200` on any of these builds the speed grade into
 build/isernia_1200, for example `make LEVEL=isernia_1200 signoff`. Its
@@ -410,7 +452,7 @@ to a copy in build/eco/src; rtl/, tb/ and model/ stay those of release 1.1.
 |---|---|
 | doc/specification.rst | the specification, with its floorplan, clocking, corners, supply feed, the speed grade, the spares and change of release 1.2 and the compact derivative |
 | doc/interface.rst | ports, beat formats, result row, registers, resets and ordering rules |
-| doc/integration.rst | notes for chip integration, the hand-off views, the timing model comparison, the supply feed and the track count |
+| doc/integration.rst | notes for chip integration, the hand-off views, the timing model and its comparison, the exported constraints, the supply feed and the track count |
 | doc/design_review.rst | the review findings, their fixes and the tests that cover them |
 | doc/models.rst | the reference model, the throughput table and the protocol models |
 | runs/ | the run table and a record of each run that decided something |
