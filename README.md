@@ -224,8 +224,8 @@ Open and known weak points:
 
 ## Release 1.4
 
-Release 1.4 corrects the hand-off views of all three levels and is the
-commit that adds this section. Its flow, constraints and sign-off
+Release 1.4 corrects the hand-off views of all three levels and is commit
+cb841d4. Its flow, constraints and sign-off
 configurations are those of commit bd2c3b8, from which all three levels
 were run (runs 23 to 25); the release commit adds only documents, run
 records and recorded figures. Every level's routed block is that of its
