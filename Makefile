@@ -5,11 +5,11 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 THREADS     ?= 8
 
-# levels: the released block isernia at 1.06 GHz, its speed grade
-# isernia_1200 at 1.20 GHz, built from the same RTL and scripts, and the
-# compact derivative isernia_compact, built from release 1.2's RTL on a
-# smaller outline; each has its own design file, which holds its clock period,
-# its constraint entries, its sign-off configuration and its build folder
+# levels: the block isernia at 1.06 GHz, its speed grade isernia_1200 at
+# 1.20 GHz, and the compact derivative isernia_compact on a smaller outline,
+# all three built from the same RTL and scripts; each has its own design file,
+# which holds its clock period, its constraint entries, its sign-off
+# configuration and its build folder
 LEVEL ?= isernia
 ifeq ($(LEVEL),isernia)
 DESIGN_FILE := design.json
@@ -27,32 +27,9 @@ FUNC_SDC  := constraints/$(LEVEL)_func.sdc
 SHIFT_SDC := constraints/$(LEVEL)_shift.sdc
 # the level's constraint files, which the stages' stamps follow
 CONSTRAINT_FILES := $(sort $(FUNC_SDC) $(SHIFT_SDC) $(foreach part,func shift common scan period,constraints/isernia_$(part).sdc))
-ifeq ($(LEVEL),isernia_compact)
-CONSTRAINT_FILES += constraints/isernia_eco.sdc
-endif
 RTL       := $(shell python3 -c 'import json;print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 export LEVEL
 
-# release 1.2: the changed RTL, bench and model are the committed ones with
-# the patches of eco/ applied to a copy, which both levels share
-ECO_SRC       := build/eco/src
-ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES   := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv tests/reset_x/*.sv)) model/isernia_model.py
-ECO_APPLIED   := $(ECO_SRC)/applied
-ECO_DESIGN    := designs/$(LEVEL)_eco.json
-ECO_FUNC_SDC  := constraints/$(LEVEL)_eco_func.sdc
-ECO_SHIFT_SDC := constraints/$(LEVEL)_eco_shift.sdc
-ECO_CONFIG    := signoff/$(LEVEL)_eco.toml
-BASE_CONFIG   := signoff/$(LEVEL)_base.toml
-# The compact derivative is laid out from the changed RTL itself, so its own
-# files stand in for those of the change.
-ifeq ($(LEVEL),isernia_compact)
-ECO_DESIGN    := $(DESIGN_FILE)
-ECO_FUNC_SDC  := $(FUNC_SDC)
-ECO_SHIFT_SDC := $(SHIFT_SDC)
-ECO_CONFIG    := signoff/$(LEVEL).toml
-endif
-ECO_RTL       := $(shell python3 -c 'import json;print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 STAMP       := scripts/stamp.sh
 
 .PHONY: all help
@@ -61,8 +38,8 @@ all: gds
 help:
 	@echo "make test      the checks that CI runs"
 	@echo "make place     synthesis, floorplan, grid and global placement"
-	@echo "make signoff   the whole flow to GDS, the base with spares, the change in metal and their sign-off runs"
-	@echo "                LEVEL=isernia_1200 selects the speed grade, built in build/isernia_1200"
+	@echo "make signoff   the whole flow to GDS, the hand-off views, the sign-off run and the project's checks"
+	@echo "                LEVEL=isernia_1200 or LEVEL=isernia_compact selects another level"
 	@echo "make model     the protocol models (not part of CI)"
 
 # content stamps: a stage reruns when the content of its inputs changes
@@ -74,18 +51,12 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
 include flow/views.mk
-include flow/change.mk
-include flow/change_views.mk
 include scripts/readback.mk
+include scripts/pins.mk
 include tools/sim.mk
 include scripts/checks.mk
 
-# the compact derivative's RTL is the changed copy, written before synthesis
-ifeq ($(LEVEL),isernia_compact)
-STAMP_FILES_synth += $(ECO_PATCHES) $(ECO_SOURCES)
-$(BUILD)/stamps/synth.sha: $(ECO_APPLIED)
-STAMP_FILES_place += flow/regions.tcl flow/spares_place.tcl flow/change.mk
-endif
+STAMP_FILES_place += flow/regions.tcl flow/spares_place.tcl
 
 # sign-off runs; each partial run gets its own folder, since a run empties it
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
@@ -96,22 +67,25 @@ CI_CHECKS      := lock,design,bench,mutants,coverage
 .PHONY: test check-function early signoff signoff-run check-scan-shift-final model
 
 test:
-	LOG_DIR=$(BUILD)/logs scripts/run_tests.sh check-function check-reset-x check-reset-x-bad place equiv early \
-		check-floorplan check-scan-shift check-scan-shift-bad check-layout-targets-bad grade-function grade-early \
-		eco-function check-reset-x-eco check-cut-batch check-cut-batch-bad grade-eco compact-function compact-early \
+	LOG_DIR=$(BUILD)/logs scripts/run_tests.sh check-function check-reset-x check-reset-x-bad check-cut-batch \
+		check-cut-batch-bad place equiv early check-floorplan check-scan-shift check-scan-shift-bad \
+		check-layout-targets-bad grade-function grade-early grade-cut-batch compact-function compact-early \
 		compact-floorplan
 
 # The speed grade shares the RTL and the bench, so CI runs its bench at the
 # grade's period and its early check on its synthesized netlist.
-.PHONY: grade-function grade-early early-synth
+.PHONY: grade-function grade-early grade-cut-batch early-synth
 grade-function:
 	$(MAKE) --no-print-directory LEVEL=isernia_1200 check-function CI_CHECKS=lock,design,bench
 
 grade-early:
 	$(MAKE) --no-print-directory LEVEL=isernia_1200 early-synth
 
-# The compact derivative runs the changed bench through its own design file,
-# its early check on the placed block, and the floorplan and scan targets.
+grade-cut-batch:
+	$(MAKE) --no-print-directory LEVEL=isernia_1200 check-cut-batch
+
+# The compact derivative runs the bench through its own design file, its
+# early check on the placed block, and the floorplan and scan targets.
 .PHONY: compact-function compact-early compact-floorplan
 compact-function:
 	$(MAKE) --no-print-directory LEVEL=isernia_compact check-function CI_CHECKS=lock,design
@@ -122,11 +96,6 @@ compact-early:
 compact-floorplan:
 	$(MAKE) --no-print-directory LEVEL=isernia_compact check-floorplan
 
-# the changed RTL and bench of release 1.2 at the grade's period
-.PHONY: grade-eco
-grade-eco:
-	$(MAKE) --no-print-directory LEVEL=isernia_1200 eco-function check-cut-batch check-cut-batch-bad CI_CHECKS=lock,design,bench
-
 early-synth: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(BUILD)/signoff/early
 
@@ -136,32 +105,13 @@ check-function: $(KIT_FILES)
 early: $(BUILD)/layout/placed.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(BUILD)/signoff/early
 
-# Release 1.2: release 1.1's flow to GDS, the base with its spares and the
-# change in metal, each signed off with the project's own checks. The hand-off
-# views and pictures are the change's. The compact derivative is laid out
-# whole from the changed RTL, with its spares from the start.
-SIGNOFF_STEPS := signoff-base-run check-reset-x base-scan-shift base-layout-targets \
-	base-hold-wire-share signoff-change-run check-reset-x-eco check-cut-batch check-cut-batch-bad \
-	change-scan-shift change-layout-targets change-hold-wire-share change-views change-pictures
-# the read-back and the model comparison, each seen to fail on a bad input
-ifeq ($(LEVEL),isernia)
-SIGNOFF_STEPS += change-views-readback-bad
-endif
-ifeq ($(LEVEL),isernia_1200)
-SIGNOFF_STEPS += change-model-compare-raw-bad
-endif
-ifeq ($(LEVEL),isernia_compact)
-SIGNOFF_STEPS := signoff-run check-reset-x-eco check-cut-batch check-scan-shift-final check-layout-targets \
-	hold-wire-share views model-compare pictures
-endif
+# The whole flow to GDS and the views, the sign-off run, and the project's own
+# checks, each check that is written here also run on a bad input.
+SIGNOFF_STEPS := signoff-run check-reset-x check-cut-batch check-cut-batch-bad check-scan-shift-final \
+	check-layout-targets hold-wire-share views model-compare model-compare-bad views-readback-bad pictures
 
 signoff:
 	LOG_DIR=$(BUILD)/logs scripts/run_tests.sh $(SIGNOFF_STEPS)
-
-# release 1.1's layout alone, signed off as it was released
-.PHONY: signoff-release-1.1
-signoff-release-1.1:
-	LOG_DIR=$(BUILD)/logs scripts/run_tests.sh signoff-run check-reset-x check-scan-shift-final check-layout-targets hold-wire-share views model-compare pictures
 
 signoff-run: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)

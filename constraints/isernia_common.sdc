@@ -63,6 +63,14 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
+# ring_rst_n also reaches the first stage of u_ring_active_sync, which gives
+# the core the ring reset for the clear of the probe batch state. No mode
+# bypasses that synchronizer, so the crossing is named in both, with the
+# mode's reset bound. Hold does not apply, because the pin may change at any
+# time and the second stage takes it one clk cycle later.
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_cells u_ring_active_sync.meta*]
+set_false_path -hold -from [get_ports ring_rst_n] -to [get_cells u_ring_active_sync.meta*]
+
 # clock domain crossings in the ring node
 # clk and ring_clk are asynchronous. Each crossing is bound to one core
 # period, so that a synchronizer's first stage or a held payload register

@@ -6,8 +6,8 @@ source [file join [file dirname [info script]] isernia_period.sdc]
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
-# Test mode bypasses the reset synchronizers. The scan enable is left free,
-# so that both shift and capture paths are timed.
+# Test mode bypasses the two domain reset synchronizers. The scan enable is
+# left free, so that both shift and capture paths are timed.
 set_case_analysis 1 [get_ports test_mode]
 
 # Through the bypass each reset reaches every register of its domain. It is

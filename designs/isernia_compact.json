@@ -1,25 +1,25 @@
 {
   "top": "isernia",
   "files": [
-    "build/eco/src/rtl/reset_sync.sv",
-    "build/eco/src/rtl/sync_cell.sv",
-    "build/eco/src/rtl/clock_gate.sv",
-    "build/eco/src/rtl/sram_256x256.sv",
-    "build/eco/src/rtl/sram_256x64.sv",
-    "build/eco/src/rtl/sram_256x32.sv",
-    "build/eco/src/rtl/sram_128x64.sv",
-    "build/eco/src/rtl/ring_node.sv",
-    "build/eco/src/rtl/hasher.sv",
-    "build/eco/src/rtl/bucket_table.sv",
-    "build/eco/src/rtl/rebuild.sv",
-    "build/eco/src/rtl/translate_load.sv",
-    "build/eco/src/rtl/build_in.sv",
-    "build/eco/src/rtl/load_path.sv",
-    "build/eco/src/rtl/probe_in.sv",
-    "build/eco/src/rtl/probe_window.sv",
-    "build/eco/src/rtl/result_out.sv",
-    "build/eco/src/rtl/probe_path.sv",
-    "build/eco/src/rtl/isernia.sv"
+    "rtl/reset_sync.sv",
+    "rtl/sync_cell.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x256.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/sram_128x64.sv",
+    "rtl/ring_node.sv",
+    "rtl/hasher.sv",
+    "rtl/bucket_table.sv",
+    "rtl/rebuild.sv",
+    "rtl/translate_load.sv",
+    "rtl/build_in.sv",
+    "rtl/load_path.sv",
+    "rtl/probe_in.sv",
+    "rtl/probe_window.sv",
+    "rtl/result_out.sv",
+    "rtl/probe_path.sv",
+    "rtl/isernia.sv"
   ],
   "inc": [],
   "clocks": [
@@ -49,7 +49,7 @@
   "bench": {
     "top": "isernia_tb",
     "files": [
-      "build/eco/src/tb/isernia_tb.sv"
+      "tb/isernia_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -70,7 +70,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/src/model/isernia_model.py",
+  "model": "model/isernia_model.py",
   "macros": [
     "fakeram7_256x256",
     "fakeram_256x64",

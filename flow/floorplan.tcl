@@ -209,6 +209,17 @@ foreach {left right} [list [lrange $xlat 0 0] [lrange $xlat 1 1] [lrange $xlat 2
   puts [format "floorplan: channel %.2f um wide at x %.2f" [to_microns [expr {$x_max - $x_min}]] [to_microns $x_min]]
 }
 
+# A strip along the value macro's pin edge takes only buffers where the level
+# asks for one, because its 512 data pins escape there and the table logic
+# would otherwise crowd their first tracks.
+set value_strip [expr {round($::env(VALUE_PIN_STRIP) * $dbu)}]
+if {$value_strip > 0} {
+  set box [$value_ram getBBox]
+  set blockage [odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $value_strip}] [$box yMax]]
+  $blockage setSoft
+  puts [format "floorplan: strip %.2f um wide along the value macro's pins" $::env(VALUE_PIN_STRIP)]
+}
+
 # pins
 source [file join [file dirname [info script]] pins.tcl]
 

@@ -1,78 +1,68 @@
+# Every signal pin is placed and fixed where the level's pin table puts it,
+# because the chip has placed the block by release 1.4's pins, and a new
+# netlist must not move them.
 set pin_block [ord::get_db_block]
-set pin_die [$pin_block getDieArea]
 set pin_dbu [$pin_block getDbUnitsPerMicron]
-set die_x [expr {double([$pin_die xMax]) / $pin_dbu}]
-set die_y [expr {double([$pin_die yMax]) / $pin_dbu}]
+set pin_tech [[ord::get_db] getTech]
 
-proc ports_like {patterns} {
-  global pin_block
-  set names {}
-  foreach bterm [$pin_block getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-        break
-      }
-    }
-  }
-  return $names
+proc pin_dbu {value} {
+  global pin_dbu
+  return [expr {round($value * $pin_dbu)}]
 }
 
-# The speed grade takes every signal pin where isernia has it, from isernia's
-# placed block, because the two grades share one set of pin positions.
-if {$::env(PIN_DEF) ne ""} {
-  set pin_channel [open $::env(PIN_DEF)]
-  set pin_text [read $pin_channel]
-  close $pin_channel
-  if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $pin_text -> pin_def_units]} {
-    error "pins: no units in $::env(PIN_DEF)"
+set pin_channel [open $::env(PIN_TABLE)]
+set pin_lines [split [read $pin_channel] "\n"]
+close $pin_channel
+
+# outline
+set pin_die [$pin_block getDieArea]
+set pin_core [$pin_block getCoreArea]
+foreach line $pin_lines {
+  if {[lindex $line 0] eq "die"} {
+    set table_box [lmap value [lrange $line 1 4] {pin_dbu $value}]
+    set block_box [list [$pin_die xMin] [$pin_die yMin] [$pin_die xMax] [$pin_die yMax]]
+  } elseif {[lindex $line 0] eq "core"} {
+    set table_box [lmap value [lrange $line 1 4] {pin_dbu $value}]
+    set block_box [list [$pin_core xMin] [$pin_core yMin] [$pin_core xMax] [$pin_core yMax]]
+  } else {
+    continue
   }
-  set pin_scale [expr {$pin_dbu / $pin_def_units}]
-  set pin_tech [[ord::get_db] getTech]
-  set pin_copied 0
-  set pin_pattern {- (\S+) \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
-  foreach {match name layer_name x_low y_low x_high y_high status x y} [regexp -all -inline -- $pin_pattern $pin_text] {
-    set bterm [$pin_block findBTerm $name]
-    if {$bterm eq "NULL"} {
-      error "pins: $name of $::env(PIN_DEF) is no port of this block"
-    }
-    set bpins [$bterm getBPins]
-    if {[llength $bpins] == 0} {
-      set bpin [odb::dbBPin_create $bterm]
-    } else {
-      set bpin [lindex $bpins 0]
-      foreach box [$bpin getBoxes] {
-        odb::dbBox_destroy $box
-      }
-    }
-    odb::dbBox_create $bpin [$pin_tech findLayer $layer_name] \
-      [expr {($x + $x_low) * $pin_scale}] [expr {($y + $y_low) * $pin_scale}] \
-      [expr {($x + $x_high) * $pin_scale}] [expr {($y + $y_high) * $pin_scale}]
-    # the database names DEF's FIXED as FIRM
-    $bpin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : $status}]
-    incr pin_copied
+  if {$table_box ne $block_box} {
+    error "pins: the block's [lindex $line 0] is $block_box, the table's $table_box ($::env(PIN_TABLE))"
   }
-  set pin_signals 0
-  foreach bterm [$pin_block getBTerms] {
-    if {[$bterm getSigType] eq "SIGNAL"} {
-      incr pin_signals
-    }
-  }
-  if {$pin_copied != $pin_signals} {
-    error "pins: $pin_copied pins copied from $::env(PIN_DEF), for $pin_signals signal ports"
-  }
-  puts "pins: $pin_copied pins placed as in $::env(PIN_DEF)"
-  return
 }
 
-# clock and core reset at the south centre
-place_pin -pin_name clk -layer $::env(SOUTH_PIN_LAYER) -location [list [expr {$die_x / 2 - 1.0}] 0] -force_to_die_boundary
-place_pin -pin_name rst_n -layer $::env(SOUTH_PIN_LAYER) -location [list [expr {$die_x / 2 + 1.0}] 0] -force_to_die_boundary
+# signal pins
+set pin_placed 0
+foreach line $pin_lines {
+  if {[lindex $line 0] ne "pin"} {
+    continue
+  }
+  lassign $line -> name layer_name x_low y_low x_high y_high
+  set bterm [$pin_block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "pins: $name of $::env(PIN_TABLE) is no port of this block"
+  }
+  set layer [$pin_tech findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    error "pins: no layer $layer_name for $name"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer [pin_dbu $x_low] [pin_dbu $y_low] [pin_dbu $x_high] [pin_dbu $y_high]
+  $bpin setPlacementStatus FIRM
+  incr pin_placed
+}
 
-# streams on the southern half of the west edge, results on the east edge,
-# ring and scan on the western half of the south edge
-set stream_top [expr {$::env(STREAM_PIN_TOP) eq "" ? $die_y / 2 : $::env(STREAM_PIN_TOP)}]
-set_io_pin_constraint -pin_names [ports_like {s_build_* s_probe_*}] -region left:2-$stream_top
-set_io_pin_constraint -pin_names [ports_like {m_result_*}] -region right:2-[expr {$die_y - 2}]
-set_io_pin_constraint -pin_names [ports_like {ring_* scan_* test_mode}] -region bottom:2-[expr {$die_x / 2 - 4}]
-place_pins -hor_layers $::env(SIDE_PIN_LAYER) -ver_layers $::env(SOUTH_PIN_LAYER) -corner_avoidance 2
+set pin_signals 0
+foreach bterm [$pin_block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL"} {
+    incr pin_signals
+  }
+}
+if {$pin_placed != $pin_signals} {
+  error "pins: $pin_placed pins in $::env(PIN_TABLE), for $pin_signals signal ports"
+}
+puts "pins: $pin_placed pins fixed as in $::env(PIN_TABLE)"

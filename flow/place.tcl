@@ -59,6 +59,29 @@ if {[llength $unconstrained] > 0} {
   error "place: [llength $unconstrained] unconstrained endpoints, such as [lrange $unconstrained 0 4]"
 }
 
+# Cells that the first placement put in a crowded box of the core get empty
+# sites on their right, so that the timing-driven placement spreads them
+# and leaves the box at no more than the mean density.
+if {$::env(PAD_BOX) ne ""} {
+  lassign $::env(PAD_BOX) x_min y_min x_max y_max pad_sites
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set padded {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {(([$box xMin] + [$box xMax]) / 2.0 - [$core xMin]) / $dbu}]
+    set y [expr {(([$box yMin] + [$box yMax]) / 2.0 - [$core yMin]) / $dbu}]
+    if {$x >= $x_min && $x < $x_max && $y >= $y_min && $y < $y_max} {
+      lappend padded $inst
+    }
+  }
+  set_placement_padding -instances [lmap inst $padded {$inst getName}] -right $pad_sites
+  puts "place: [llength $padded] cells padded by $pad_sites sites in $x_min $y_min $x_max $y_max"
+}
+
 # timing-driven placement and repair
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 

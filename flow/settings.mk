@@ -47,24 +47,23 @@ CORE_UTILIZATION_MAX := 0.65
 BANK_CHANNEL         := 12.00
 EAST_STRIP           := 18.90
 endif
+# Width of the buffer-only strip along the value macro's pin edge, where the
+# level needs one. The speed grade's last global-route overflow lay at that
+# edge (x 37.6 um, y 108 um).
+VALUE_PIN_STRIP  := 0
+ifeq ($(LEVEL),isernia_1200)
+VALUE_PIN_STRIP  := 2.16
+endif
 TAP_DISTANCE     := 25
 RESERVED_PITCH   := 0.192
 RESERVED_OFFSET  := 0.016
 
 # pins
-# The speed grade copies every signal pin from isernia's placed block.
+# Each level's signal pins stand where release 1.4 has them, in a table
+# written by scripts/pin_table.py from its routed DEF.
 SIDE_PIN_LAYER  := M4
 SOUTH_PIN_LAYER := M5
-PIN_DEF         :=
-# top of the stream pins on the west edge, in um from the die's south edge;
-# empty for the southern half
-STREAM_PIN_TOP  :=
-ifeq ($(LEVEL),isernia_compact)
-STREAM_PIN_TOP  := 43.0
-endif
-ifeq ($(LEVEL),isernia_1200)
-PIN_DEF         := build/layout/placed.def
-endif
+PIN_TABLE       := flow/pins/$(LEVEL).txt
 
 # scan, with the synchronizers' first stages named by register
 SCAN_CHAINS        := 8
@@ -96,12 +95,34 @@ POWER_ACTIVITY     := 0.2
 PLACE_DENSITY     := 0.62
 # units placed in a region of their own, as name and core box in um
 UNIT_REGIONS      :=
-# spare cells placed with the logic, before legalization
-SPARES_IN_PLACE   := 0
+# a crowded box of the core, in um, and the sites of padding that its cells
+# get; the compact level pads its window band between the bank rows, whose
+# density stood above the mean and where global routing overflowed
+PAD_BOX           :=
 ifeq ($(LEVEL),isernia_compact)
 PLACE_DENSITY     := 0.76
 UNIT_REGIONS      := u_load.u_hasher 35.64 10.80 83.16 47.52
-SPARES_IN_PLACE   := 1
+PAD_BOX           := 83.16 47.52 137.80 83.28 1
+endif
+
+# Spare cells for later metal changes are placed with the logic, before
+# legalization: about 1% of the function's cells, in clusters of ten and a
+# tie cell, on an even grid of 12 by 9 sites, less those on macros, channels
+# and the core's edge, and five more around each focus.
+SPARES_IN_PLACE     := 1
+SPARE_COLUMNS       := 12
+SPARE_ROWS          := 9
+SPARE_FOCUS         := u_probe.u_in.* u_ring.*
+SPARE_RING_RADIUS   := 9
+SPARE_REACH_X       := 4.32
+SPARE_REACH_Y       := 1.62
+SPARE_EDGE_MARGIN   := 10
+# The compact core keeps a larger share under macros, so its grid is finer
+# for about the same number of clusters.
+ifeq ($(LEVEL),isernia_compact)
+SPARE_COLUMNS       := 13
+SPARE_ROWS          := 10
+SPARE_EDGE_MARGIN   := 6
 endif
 PORT_BUFFERS_HELD := 0
 ifeq ($(LEVEL),isernia_1200)
@@ -111,7 +132,12 @@ endif
 # between a port and its first cell: the timing model times such a wire from
 # an ideal edge at the pin, and flat timing behind the driving cell of the
 # constraints, and the two differ by up to 7 ps on an 89 um port net.
+# The speed grade's pins are isernia's, which do not follow its own
+# placement, so its port buffers are put at the pins too.
 PORT_BUFFERS_AT_PINS := 0
+ifeq ($(LEVEL),isernia_1200)
+PORT_BUFFERS_AT_PINS := 1
+endif
 ifeq ($(LEVEL),isernia_compact)
 PORT_BUFFERS_HELD    := 1
 PORT_BUFFERS_AT_PINS := 1

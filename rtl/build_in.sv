@@ -12,6 +12,7 @@ module build_in (
   input  logic [4:0]       cfg_partition,
   input  logic             cfg_clear,
   input  logic             probe_idle,
+  input  logic             batch_open,
   output logic             probe_enable,
   output logic             probe_discard,
   output logic [3:0]       load_id,
@@ -442,7 +443,7 @@ module build_in (
     endcase
   end
 
-  assign status_words[15:0] = {3'd0, probe_enable, load_id, rebuild_count, load_failed, phase};
+  assign status_words[15:0] = {2'd0, batch_open, probe_enable, load_id, rebuild_count, load_failed, phase};
   // the refused zero key, ERRORS[4], is flagged on the ring side
   assign status_words[31:16] = {10'd0, errors[4], 1'b0, errors[3:0]};
   assign status_words[47:32] = dropped;

@@ -53,6 +53,18 @@ module isernia (
     .rst       (ring_rst)
   );
 
+  // The ring reset pin seen in the core clock, for the clear of the probe
+  // batch state. It has no clear of its own, because it must follow the pin
+  // through a core reset.
+  logic ring_active;
+
+  sync_cell u_ring_active_sync (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (ring_rst_n),
+    .q   (ring_active)
+  );
+
   // configuration and status
   logic         cfg_valid;
   logic [63:0]  cfg_key;
@@ -81,6 +93,7 @@ module isernia (
   logic              probe_enable;
   logic              probe_discard;
   logic              probe_idle;
+  logic              batch_open;
   logic              load_failed;
   logic [3:0]        load_id;
 
@@ -124,6 +137,7 @@ module isernia (
     .cfg_partition  (cfg_partition),
     .cfg_clear      (cfg_clear),
     .probe_idle     (probe_idle),
+    .batch_open     (batch_open),
     .probe_enable   (probe_enable),
     .probe_discard  (probe_discard),
     .load_failed    (load_failed),
@@ -147,6 +161,7 @@ module isernia (
   ) u_probe (
     .clk             (clk),
     .rst             (rst),
+    .ring_active     (ring_active),
     .scan_en         (scan_en),
     .s_probe_tdata   (s_probe_tdata),
     .s_probe_tkeep   (s_probe_tkeep),
@@ -164,6 +179,7 @@ module isernia (
     .load_id         (load_id),
     .cfg_partition   (cfg_partition),
     .probe_idle      (probe_idle),
+    .batch_open      (batch_open),
     .xlat_ce         (probe_xlat_ce),
     .xlat_addr       (probe_xlat_addr),
     .xlat_rd         (xlat_rd),

@@ -3,6 +3,7 @@ module probe_in #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             ring_active,
   input  logic             scan_en,
 
   input  logic [63:0]      s_probe_tdata,
@@ -23,7 +24,8 @@ module probe_in #(
   output logic             group_last,
   input  logic             group_ready,
 
-  output logic             idle
+  output logic             idle,
+  output logic             batch_open
 );
 
   logic             ready;
@@ -44,7 +46,6 @@ module probe_in #(
   logic [3:0]       spare_keep;
   logic [3:0]       spare_error;
   logic             spare_last;
-  logic             batch_open;
   logic [3:0]       lane_keep;
   logic [3:0]       lane_error;
   logic [4:0]       partition;
@@ -143,9 +144,11 @@ module probe_in #(
   assign group_error = head_error;
   assign group_last = head_last;
 
-  // batch tracking, discarded beats included
+  // Batch tracking, discarded beats included. A core reset alone keeps a cut
+  // batch open, so that its remaining beats are discarded and the next start
+  // command waits for its tlast. Only a reset of both domains closes it.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst && !ring_active) begin
       batch_open <= 1'b0;
     end else if (accept) begin
       batch_open <= ~s_probe_tlast;

@@ -3,6 +3,7 @@ module probe_path #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             ring_active,
   input  logic             scan_en,
 
   input  logic [63:0]      s_probe_tdata,
@@ -23,6 +24,7 @@ module probe_path #(
   input  logic [3:0]       load_id,
   input  logic [4:0]       cfg_partition,
   output logic             probe_idle,
+  output logic             batch_open,
 
   output logic [3:0]       xlat_ce,
   output logic [3:0][7:0]  xlat_addr,
@@ -53,6 +55,7 @@ module probe_path #(
   ) u_in (
     .clk            (clk),
     .rst            (rst),
+    .ring_active    (ring_active),
     .scan_en        (scan_en),
     .s_probe_tdata  (s_probe_tdata),
     .s_probe_tkeep  (s_probe_tkeep),
@@ -69,7 +72,8 @@ module probe_path #(
     .group_error    (group_error),
     .group_last     (group_last),
     .group_ready    (group_ready),
-    .idle           (input_idle)
+    .idle           (input_idle),
+    .batch_open     (batch_open)
   );
 
   probe_window #(

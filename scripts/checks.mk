@@ -65,10 +65,14 @@ port-clock: $(CLOCK_NETLIST) $(CLOCK_SPEF)
 	sed -n '/^group/,/^port-clock/p' $(CHECK_DIR)/port_clock.log | grep -v '^register\|^Warning' | tee $(CLOCK_TABLE)
 
 # placed cell density in each planned region
-REGION_PLAN :=
+# The planned regions of each floorplan, as name and core box in um, which
+# tile the core; make region-density gives each one's placed cell density.
+# The two full-size levels share macro positions, so they share the plan.
+REGION_PLAN := west 0.00 0.00 35.64 142.56 south 35.64 0.00 100.44 47.52 \
+	banks_south 100.44 0.00 156.60 47.52 window_west 35.64 47.52 100.44 100.56 \
+	window 100.44 47.52 156.60 100.56 table 35.64 100.56 76.14 142.56 \
+	banks_north 76.14 100.56 156.60 142.56 east 156.60 0.00 178.20 142.56
 ifeq ($(LEVEL),isernia_compact)
-# the planned regions of the floorplan, as name and core box in um, which
-# tile the core; make region-density gives each one's placed cell density
 REGION_PLAN :=  west_south 0.00 0.00 35.64 47.52 south_band 35.64 0.00 83.16 10.80 \
 	hasher 35.64 10.80 83.16 47.52 banks_south 83.16 0.00 137.80 47.52 \
 	window_west 0.00 47.52 83.16 83.28 window 83.16 47.52 137.80 83.28 \

@@ -45,7 +45,7 @@ names = ["s_build_tdata[80]", "s_build_tdata[81]", "s_build_tdata[82]", "s_build
 reason = "no beat kind has a field above bit 79 of the build stream; the bits are ignored"
 
 # scan shift: the stream ports are held still by the tester, and test_mode
-# bypasses the reset synchronizers
+# bypasses the two domain reset synchronizers
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
@@ -68,6 +68,13 @@ reason = "configuration payload, loaded one ring cycle before req rises and held
 scheme = "qualified"
 from = ["u_ring.up_status"]
 reason = "status copy, loaded in the core as ack rises and held until the ring has taken it"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_active_sync.meta"]
+reason = "ring reset pin into the core clock, for the clear of the probe batch state"
 
 [[crossing]]
 scheme = "reset"

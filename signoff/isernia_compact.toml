@@ -1,8 +1,8 @@
 include = "signoff/isernia_compact.limits.toml"
 design = "designs/isernia_compact.json"
 
-# The compact derivative: release 1.2's RTL laid out whole on a smaller
-# outline, in a build folder of its own.
+# The compact derivative, laid out on a smaller outline in a build folder of
+# its own.
 [vars]
 build = "build/isernia_compact"
 
@@ -50,7 +50,7 @@ names = ["s_build_tdata[80]", "s_build_tdata[81]", "s_build_tdata[82]", "s_build
 reason = "no beat kind has a field above bit 79 of the build stream; the bits are ignored"
 
 # scan shift: the stream ports are held still by the tester, and test_mode
-# bypasses the reset synchronizers
+# bypasses the two domain reset synchronizers
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
