@@ -44,36 +44,25 @@ check-scan-shift-bad:
 	$(VERDICT) --bad scan-shift $(SCAN_DIR)/small_held.log "$(call SCAN_RUN,tests/cases/scan_small_held.v,small_held)"
 	$(VERDICT) --bad scan-shift $(SCAN_DIR)/small_clock.log "$(call SCAN_RUN,tests/cases/scan_small_clock.v,small_clock)"
 
-# release 1.2: the four-state reset simulation of the changed RTL, and the
-# cut-batch test of the changed bench on the changed RTL and on release 1.1's
-RESET_X_ECO_DIR   := $(CHECK_DIR)/reset_x_eco
-RESET_X_ECO_FILES := $(wildcard tb/models/*.sv) $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-	$(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(ECO_SRC)/tests/reset_x/reset_x_bench.sv \
-	$(ECO_SRC)/tests/reset_x/reset_x_tb.sv
-
-.PHONY: check-reset-x-eco
-check-reset-x-eco: $(ECO_APPLIED)
-	mkdir -p $(RESET_X_ECO_DIR)
-	printf '%s\n' $(ECO_RTL) $(RESET_X_ECO_FILES) > $(RESET_X_ECO_DIR)/rtl.f
-	$(VERDICT) reset-x $(RESET_X_ECO_DIR)/rtl.log "$(call RESET_X_RUN,$(RESET_X_ECO_DIR)/rtl.f)"
-
-# The bench's verdict line is renamed for the verdict script. The period is
-# the level's, from its design file.
+# the cut-batch test of the bench at the level's period, on the RTL and on a
+# copy whose batch state is cleared by a core reset alone (finding D5); the
+# bench's verdict line is renamed for the verdict script
 CUT_BATCH_DIR    := $(CHECK_DIR)/cut_batch
-CUT_BATCH_PERIOD  = $(shell python3 -c 'import json;print(json.load(open("$(ECO_DESIGN)"))["clocks"][0]["period_ns"])')
+CUT_BATCH_PERIOD  = $(shell python3 -c 'import json;print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
 CUT_BATCH_FILES  := $(wildcard tb/models/*.sv) $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-	$(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(ECO_SRC)/tb/isernia_tb.sv
+	$(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v tb/isernia_tb.sv
 CUT_BATCH_RUN     = $(SIM_CHECK) -f $(1) --top isernia_tb +test=cut_batch +period_ns=$(CUT_BATCH_PERIOD) \
 	| sed 's/^BENCH \(PASS\|FAIL\)/cut-batch: \1/'
 
 .PHONY: check-cut-batch check-cut-batch-bad
-check-cut-batch: $(ECO_APPLIED)
+check-cut-batch:
 	mkdir -p $(CUT_BATCH_DIR)
-	printf '%s\n' $(ECO_RTL) $(CUT_BATCH_FILES) > $(CUT_BATCH_DIR)/eco.f
-	$(VERDICT) cut-batch $(CUT_BATCH_DIR)/eco.log "$(call CUT_BATCH_RUN,$(CUT_BATCH_DIR)/eco.f)"
+	printf '%s\n' $(RTL) $(CUT_BATCH_FILES) > $(CUT_BATCH_DIR)/rtl.f
+	$(VERDICT) cut-batch $(CUT_BATCH_DIR)/rtl.log "$(call CUT_BATCH_RUN,$(CUT_BATCH_DIR)/rtl.f)"
 
-# release 1.1's RTL clears the batch state in a core reset, which is finding D5
-check-cut-batch-bad: $(ECO_APPLIED)
-	mkdir -p $(CUT_BATCH_DIR)
-	printf '%s\n' $(RTL) $(CUT_BATCH_FILES) > $(CUT_BATCH_DIR)/release_1_1.f
-	$(VERDICT) --bad cut-batch $(CUT_BATCH_DIR)/release_1_1.log "$(call CUT_BATCH_RUN,$(CUT_BATCH_DIR)/release_1_1.f)"
+check-cut-batch-bad:
+	mkdir -p $(CUT_BATCH_DIR)/bad
+	patch -s -o $$(realpath $(CUT_BATCH_DIR))/bad/probe_in.sv rtl/probe_in.sv < tests/cases/cut_batch_probe_in.patch
+	! cmp -s rtl/probe_in.sv $(CUT_BATCH_DIR)/bad/probe_in.sv
+	printf '%s\n' $(patsubst rtl/probe_in.sv,$(CUT_BATCH_DIR)/bad/probe_in.sv,$(RTL)) $(CUT_BATCH_FILES) > $(CUT_BATCH_DIR)/bad.f
+	$(VERDICT) --bad cut-batch $(CUT_BATCH_DIR)/bad.log "$(call CUT_BATCH_RUN,$(CUT_BATCH_DIR)/bad.f)"

@@ -70,23 +70,3 @@ $(EQ_DIR)/synth/pass: $(SYNTH_NETLIST) tools/equiv.sh
 $(EQ_DIR)/placed/pass: $(BUILD)/layout/placed.v $(SYNTH_NETLIST) tools/equiv.sh tools/drop_port.tcl
 	RTL="$(RTL)" EQ_RUN="$(EQ_RUN)" THREADS=$(THREADS) EQ_BUDGET=$(EQ_BUDGET) tools/equiv.sh $(EQ_DIR)/placed $(BUILD)/layout/placed.v $(SYNTH_DIR) scan
 	touch $@
-
-# synthesis of the changed RTL of release 1.2, the reference of the change in
-# metal; the same script and settings as the level's own synthesis
-CHANGE_SYNTH_DIR     := $(BUILD)/change/synth
-CHANGE_SYNTH_NETLIST := $(CHANGE_SYNTH_DIR)/isernia.v
-
-STAMP_FILES_change_synth = tools/synth.tcl $(ECO_DESIGN) $(ECO_PATCHES) $(ECO_SOURCES) $(CONSTRAINT_FILES) $(ECO_FUNC_SDC) constraints/isernia_eco.sdc
-
-.PHONY: change-synth
-change-synth: $(CHANGE_SYNTH_NETLIST)
-
-$(CHANGE_SYNTH_NETLIST): $(BUILD)/stamps/change_synth.sha $(ECO_APPLIED) $(KIT_FILES)
-	rm -rf $(CHANGE_SYNTH_DIR)
-	mkdir -p $(CHANGE_SYNTH_DIR)
-	PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) $(SYNTH_RUN) tools/synth.tcl \
-		$(CHANGE_SYNTH_DIR) isernia $(ECO_FUNC_SDC) $(ECO_RTL) > $(CHANGE_SYNTH_DIR)/synth.log 2>&1 \
-		|| { tail -n 30 $(CHANGE_SYNTH_DIR)/synth.log; exit 1; }
-	grep -h "FLOW-040\|PROOF-001\|SDC-002" $(CHANGE_SYNTH_DIR)/synth.log
-	! grep -q "SDC-002" $(CHANGE_SYNTH_DIR)/synth.log || { echo "synthesis could not run every constraint"; exit 1; }
-	cat $(CHANGE_SYNTH_DIR)/vt.txt
