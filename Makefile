@@ -69,8 +69,8 @@ CI_CHECKS      := lock,design,bench,mutants,coverage
 test:
 	LOG_DIR=$(BUILD)/logs scripts/run_tests.sh check-function check-reset-x check-reset-x-bad check-cut-batch \
 		check-cut-batch-bad place equiv early check-floorplan check-scan-shift check-scan-shift-bad \
-		check-layout-targets-bad grade-function grade-early grade-cut-batch compact-function compact-early \
-		compact-floorplan
+		check-pins-placed check-pins-placed-bad check-layout-targets-bad grade-function grade-early \
+		grade-cut-batch grade-pins compact-function compact-early compact-floorplan compact-pins
 
 # The speed grade shares the RTL and the bench, so CI runs its bench at the
 # grade's period and its early check on its synthesized netlist.
@@ -108,12 +108,14 @@ early: $(BUILD)/layout/placed.def
 # The whole flow to GDS and the views, the sign-off run, and the project's own
 # checks, each check that is written here also run on a bad input.
 SIGNOFF_STEPS := signoff-run check-reset-x check-cut-batch check-cut-batch-bad check-scan-shift-final \
-	check-layout-targets hold-wire-share views model-compare model-compare-bad views-readback-bad pictures
+	check-layout-targets hold-wire-share check-pins-final check-pins-final-bad views check-pins-abstract \
+	check-pins-abstract-bad model-compare model-compare-bad views-readback-bad pictures
 
 signoff:
 	LOG_DIR=$(BUILD)/logs scripts/run_tests.sh $(SIGNOFF_STEPS)
 
-signoff-run: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
+# the frozen check of pins and outline starts from the pin table as a DEF
+signoff-run: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) $(PIN_START)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
 # pictures of the routed block: macros, cells and pin edges for the README, and the M6 and M7 wiring

@@ -54,7 +54,7 @@ def read_pin(entry, path):
             ports[-1][0].append((match.group(1), *map(int, match.groups()[1:])))
             index += len(match.group(0).split())
         elif keyword in ("PLACED", "FIXED", "COVER"):
-            if tokens[index] != "(" or tokens[index + 3] != ")":
+            if index + 4 >= len(tokens) or tokens[index] != "(" or tokens[index + 3] != ")":
                 fail(f"unread placement of pin {name} in {path}")
             ports[-1][1] = (int(tokens[index + 1]), int(tokens[index + 2]), tokens[index + 4])
             index += 5
@@ -92,7 +92,7 @@ def read_def(path):
     # The core is the extent of the rows. The top row's height is the
     # spacing of the rows, since a DEF gives no site size.
     core = None
-    heights = set()
+    bottoms = set()
     for line in re.findall(r"^ROW .*", text, re.M):
         match = re.fullmatch(r"ROW \S+ \S+ (-?\d+) (-?\d+) \w+ DO (\d+) BY 1 STEP (\d+) 0 ;", line.strip())
         if not match:
@@ -100,11 +100,11 @@ def read_def(path):
         x, y, columns, step = map(int, match.groups())
         box = [x, y, x + columns * step, y]
         core = box if core is None else [min(core[0], box[0]), min(core[1], y), max(core[2], box[2]), max(core[3], y)]
-        heights.add(y)
-    if len(heights) < 2:
-        fail(f"fewer than two row heights in {path}")
-    heights = sorted(heights)
-    core[3] += min(b - a for a, b in zip(heights, heights[1:]))
+        bottoms.add(y)
+    if len(bottoms) < 2:
+        fail(f"rows at fewer than two heights in {path}")
+    bottoms = sorted(bottoms)
+    core[3] += min(b - a for a, b in zip(bottoms, bottoms[1:]))
 
     section = re.search(r"^PINS (\d+) ;(.*?)^END PINS", text, re.M | re.S)
     if not section:

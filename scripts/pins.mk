@@ -3,10 +3,12 @@
 PIN_DIR   ?= $(BUILD)/pins
 PIN_START := $(PIN_DIR)/start.def
 
-# the start of the sign-off command's frozen check: the table as a DEF
-$(PIN_START): $(PIN_TABLE) scripts/pin_table.py
+# the start of the sign-off command's frozen check: the table as a DEF, read
+# back against the table before it is used
+$(PIN_START): $(PIN_TABLE) scripts/pin_table.py scripts/pin_compare.py
 	mkdir -p $(PIN_DIR)
 	python3 scripts/pin_table.py --start $(PIN_TABLE) isernia $(SITE) $(TAP_CELL) $@ $(CELL_LEFS)
+	python3 scripts/pin_compare.py $(PIN_TABLE) $@ || { rm -f $@; exit 1; }
 
 .PHONY: pins-start
 pins-start: $(PIN_START)

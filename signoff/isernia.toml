@@ -22,6 +22,14 @@ rcx = "build/kit/rcx_patterns.rules"
 name = "FF"
 rcx = "build/kit/rcx_patterns.rules"
 
+# The start is the level's pin table written as a DEF by make (the die, rows
+# over the core and every signal pin). It holds one unconnected cell only
+# because the check needs a cell in its start.
+[frozen]
+start = "build/pins/start.def"
+keep = ["pins", "outline"]
+reason = "the chip has placed the block by release 1.4's outline and pins, which a new netlist must not move"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
