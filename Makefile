@@ -120,13 +120,22 @@ signoff-run: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) $(PIN_START)
 
 # pictures of the routed block: macros, cells and pin edges for the README, and the M6 and M7 wiring
 .PHONY: pictures
-pictures: $(LAYOUT)/final.png $(LAYOUT)/grid.png
+pictures: $(LAYOUT)/final.png $(LAYOUT)/grid.png $(LAYOUT)/spares.png
 
 $(LAYOUT)/final.png: $(FINAL_DEF) flow/picture_block.py
 	klayout -zz -r flow/picture_block.py -rd def_file=$(FINAL_DEF) -rd out_file=$@ -rd width=640 \
 		-rd lefs="$(KIT_TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd macros="$(MACRO_MASTERS)" \
 		-rd skip="$(FILL_CELLS) $(TAP_CELL)" -rd pin_layers="$(SIDE_PIN_LAYER) $(SOUTH_PIN_LAYER)" \
 		> $(LAYOUT)/final_picture.log 2>&1 || { tail -n 20 $(LAYOUT)/final_picture.log; exit 1; }
+	test -s $@
+
+# the spare clusters marked, with the ring reset synchronizer's two flip-flops
+$(LAYOUT)/spares.png: $(FINAL_DEF) flow/picture_block.py
+	klayout -zz -r flow/picture_block.py -rd def_file=$(FINAL_DEF) -rd out_file=$@ -rd width=640 \
+		-rd lefs="$(KIT_TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd macros="$(MACRO_MASTERS)" \
+		-rd skip="$(FILL_CELLS) $(TAP_CELL)" -rd pin_layers="$(SIDE_PIN_LAYER) $(SOUTH_PIN_LAYER)" \
+		-rd marked="spare_* u_ring_active_sync.*" \
+		> $(LAYOUT)/spares_picture.log 2>&1 || { tail -n 20 $(LAYOUT)/spares_picture.log; exit 1; }
 	test -s $@
 
 # The grid picture is 800 pixels wide, because OpenROAD leaves out cells less than a pixel high.

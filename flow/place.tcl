@@ -113,9 +113,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Setup repair in the speed grade takes out port buffers on paths with slack
-# to spare, which leaves ports that meet logic directly. There every port
-# buffer is held as it is.
+# Setup repair takes out port buffers on paths with slack to spare, which
+# leaves ports that meet logic directly, so every port buffer is held as it
+# is.
 if {$::env(PORT_BUFFERS_HELD)} {
   set held 0
   foreach bterm [$block getBTerms] {

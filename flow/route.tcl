@@ -35,7 +35,7 @@ proc timing_summary {label} {
 
 # Global route. The constraints are read again on its wires, so that port
 # budgets count from the arrivals that the routed tree gives.
-global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion.rpt -verbose
+global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion_global.rpt -verbose
 estimate_parasitics -global_routing
 dict for {mode sdc} $::env(MODE_SDCS) {
   set_mode $mode

@@ -47,9 +47,8 @@ CORE_UTILIZATION_MAX := 0.65
 BANK_CHANNEL         := 12.00
 EAST_STRIP           := 18.90
 endif
-# Width of the buffer-only strip along the value macro's pin edge, where the
-# level needs one. The speed grade's last global-route overflow lay at that
-# edge (x 37.6 um, y 108 um).
+# Width of the buffer-only strip along the value macro's pin edge, where
+# the speed grade's global routing is tightest (x 37 um, y 100 to 110 um).
 VALUE_PIN_STRIP  := 0
 ifeq ($(LEVEL),isernia_1200)
 VALUE_PIN_STRIP  := 2.16
@@ -96,9 +95,12 @@ PLACE_DENSITY     := 0.62
 # units placed in a region of their own, as name and core box in um
 UNIT_REGIONS      :=
 # a crowded box of the core, in um, and the sites of padding that its cells
-# get; the compact level pads its window band between the bank rows, whose
-# density stood above the mean and where global routing overflowed
+# get: the window band between the bank rows, whose density stood above the
+# mean and where global routing overflowed
+PAD_BOX           := 100.44 47.52 156.60 100.56 1
+ifeq ($(LEVEL),isernia_1200)
 PAD_BOX           :=
+endif
 ifeq ($(LEVEL),isernia_compact)
 PLACE_DENSITY     := 0.76
 UNIT_REGIONS      := u_load.u_hasher 35.64 10.80 83.16 47.52
@@ -124,10 +126,9 @@ SPARE_COLUMNS       := 13
 SPARE_ROWS          := 10
 SPARE_EDGE_MARGIN   := 6
 endif
-PORT_BUFFERS_HELD := 0
-ifeq ($(LEVEL),isernia_1200)
+
+# port buffers held through repair
 PORT_BUFFERS_HELD := 1
-endif
 # Port buffers put at their pins and fixed there, so that no long wire lies
 # between a port and its first cell: the timing model times such a wire from
 # an ideal edge at the pin, and flat timing behind the driving cell of the
@@ -139,6 +140,5 @@ ifeq ($(LEVEL),isernia_1200)
 PORT_BUFFERS_AT_PINS := 1
 endif
 ifeq ($(LEVEL),isernia_compact)
-PORT_BUFFERS_HELD    := 1
 PORT_BUFFERS_AT_PINS := 1
 endif
