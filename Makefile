@@ -68,13 +68,14 @@ CI_CHECKS      := lock,design,bench,mutants,coverage
 
 test:
 	LOG_DIR=$(BUILD)/logs scripts/run_tests.sh check-function check-reset-x check-reset-x-bad check-cut-batch \
-		check-cut-batch-bad place equiv early check-floorplan check-scan-shift check-scan-shift-bad \
-		check-pins-placed check-pins-placed-bad check-layout-targets-bad grade-function grade-early \
-		grade-cut-batch grade-pins compact-function compact-early compact-floorplan compact-pins
+		check-cut-batch-bad check-reset-edges check-reset-edges-bad place equiv mutant-equiv-check early \
+		check-floorplan check-scan-shift check-scan-shift-bad check-pins-placed check-pins-placed-bad \
+		check-layout-targets-bad grade-function grade-early grade-cut-batch grade-reset-edges grade-pins \
+		compact-function compact-early compact-floorplan compact-pins
 
 # The speed grade shares the RTL and the bench, so CI runs its bench at the
 # grade's period and its early check on its synthesized netlist.
-.PHONY: grade-function grade-early grade-cut-batch early-synth
+.PHONY: grade-function grade-early grade-cut-batch grade-reset-edges early-synth
 grade-function:
 	$(MAKE) --no-print-directory LEVEL=isernia_1200 check-function CI_CHECKS=lock,design,bench
 
@@ -83,6 +84,9 @@ grade-early:
 
 grade-cut-batch:
 	$(MAKE) --no-print-directory LEVEL=isernia_1200 check-cut-batch
+
+grade-reset-edges:
+	$(MAKE) --no-print-directory LEVEL=isernia_1200 check-reset-edges check-reset-edges-bad
 
 # The compact derivative runs the bench through its own design file, its
 # early check on the placed block, and the floorplan and scan targets.
@@ -107,7 +111,8 @@ early: $(BUILD)/layout/placed.def
 
 # The whole flow to GDS and the views, the sign-off run, and the project's own
 # checks, each check that is written here also run on a bad input.
-SIGNOFF_STEPS := signoff-run check-reset-x check-cut-batch check-cut-batch-bad check-scan-shift-final \
+SIGNOFF_STEPS := signoff-run check-reset-x check-cut-batch check-cut-batch-bad check-reset-edges \
+	check-reset-edges-bad check-scan-shift-final \
 	check-layout-targets hold-wire-share check-pins-final check-pins-final-bad views check-pins-abstract \
 	check-pins-abstract-bad model-compare model-compare-bad views-readback-bad pictures
 

@@ -593,8 +593,9 @@ so the reset inside a domain starts and ends at the second rising edge of
 its clock after the pin falls or rises. ``ring_rst_n`` also passes a second
 two-stage synchronizer into the ``clk`` domain (``u_ring_active_sync``), which
 serves only the clear of the probe batch state. Its two flip-flops have no
-reset, are not on a scan chain and are not bypassed by ``test_mode``, so they
-follow the pin whenever ``clk`` runs. While a domain is in reset its ports
+reset and follow the pin whenever ``clk`` runs. They are scan flip-flops on a
+``clk`` chain, the first stage shifting into the second, and ``test_mode``
+does not bypass them. While a domain is in reset its ports
 accept no transfer. ``s_build_tready``, ``s_probe_tready`` and
 ``m_result_tvalid`` are low during a core reset, ``ring_out_valid`` is low
 during a ring reset, and ``ring_in_valid`` is ignored.
@@ -620,9 +621,9 @@ during a ring reset, and ``ring_in_valid`` is ignored.
        three ``clk`` cycles plus 5 ns after the request falls
 
 The clock of a domain must run while its reset is held for its minimum
-length. In ``shift`` mode ``test_mode`` bypasses the synchronizers, so both
-domains must be reset with ``test_mode`` at 0 after scan and before mission
-use.
+length. ``test_mode`` bypasses the two domain reset synchronizers and no
+other (section Resets in test mode), so both domains must be reset with
+``test_mode`` at 0 after scan and before mission use.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -704,6 +705,53 @@ With a shorter overlap the rest of the block is reset as described, but an
 open batch can stay open. The rest of a batch that both resets cut is taken
 as a new batch.
 
+Resets close together
+~~~~~~~~~~~~~~~~~~~~~
+
+A core reset counts as alone when ``ring_rst_n`` is high from two ``clk``
+cycles before ``rst_n`` falls until two ``clk`` cycles after ``rst_n`` rises.
+A ring reset counts as alone when ``rst_n`` is high from two ``clk`` cycles
+before ``ring_rst_n`` falls until two ``clk`` cycles after ``ring_rst_n``
+rises. When the other pin changes inside that window, each domain is still
+reset as its own section describes, but the probe batch state may be kept or
+cleared, and STATUS[13] shows which. Where it is cleared, the rest of the
+batch is taken as a new batch.
+
+The window is needed because the two pins reach ``batch_open`` through
+different synchronizers, either of which may resolve an edge late. One
+cycle on each side covers that, and the second is margin.
+
+Resets in test mode
+~~~~~~~~~~~~~~~~~~~
+
+With ``test_mode`` at 1, ``u_core_reset`` and ``u_ring_reset`` are bypassed,
+so each domain is in reset at every rising edge of its clock at which its
+pin is low. ``u_ring_active_sync`` is not bypassed, so the ring reset still
+reaches the probe batch state two ``clk`` edges after the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Outcome in test mode
+   * - Core reset alone
+     - As in section Core reset alone, except for its timing. No transfer
+       is accepted at an edge at which ``rst_n`` is low, and a probe beat
+       can be taken from the second rising edge of ``clk`` after ``rst_n``
+       rises. An open probe batch stays open and STATUS[13] stays 1
+   * - Ring reset alone
+     - As in section Ring reset alone, except that a frame may begin at the
+       first rising edge of ``ring_clk`` after ``ring_rst_n`` rises. The
+       probe side is not affected
+   * - Both resets
+     - As in section Both resets, with an overlap of at least four ``clk``
+       cycles, because the core reset acts at its pin while the ring reset
+       still passes the two stages of ``u_ring_active_sync``
+
+For the same reason the window of section Resets close together is three
+``clk`` cycles on each side in test mode.
+
 Requests that meet
 ------------------
 
@@ -767,6 +815,10 @@ Requests that meet
      - The batch continues and its beats are answered from the current load
    * - Both resets while a probe batch is open
      - The batch is closed, so the next start command does not wait for it
+   * - A core reset and a ring reset closer together than the window of
+       section Resets close together
+     - The batch may stay open or be closed. STATUS[13] shows which, and the
+       next start command waits for the batch only while it is open
    * - A write of 1 to CONTROL[0] and a new error or drop at the same time
      - The order is free. The new event's bit and count are either kept or
        cleared

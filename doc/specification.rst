@@ -101,8 +101,9 @@ limit is not divided inside the block. The periods below are those of
 The resets ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each
 passes a two-stage synchronizer (``reset_sync``) into its domain. All
 flip-flops use a synchronous reset, because the kit's scan flip-flops have no
-asynchronous reset. In ``shift`` the synchronizers are bypassed by
-``test_mode``, so both domains must be reset after scan before mission use.
+asynchronous reset. In ``shift``, ``test_mode`` bypasses these two
+synchronizers, so both domains must be reset after scan before mission use.
+Every other synchronizer is on a scan chain and is not bypassed.
 
 The clock gate wrapper ORs the synchronized reset and ``scan_en`` into its
 enable. A gated register therefore takes the reset and the shift, and a valid
@@ -1070,122 +1071,27 @@ The grade's power and drop are estimates on the same terms as ``isernia``'s
 edge-fed drop grows with the current, so the open item of section Supply
 feed holds for the grade too.
 
-Release 1.2: spare cells and a change in metal
-----------------------------------------------
+Release 1.2: a change in metal
+------------------------------
 
-Release 1.2 makes one functional change, the cut probe batch held through a
-core reset and shown in STATUS[13] (doc/interface.rst), on both levels as a
-block owner does after tape-out: in metal only, on base layers that were
-already fixed. Release 1.1 holds no spare cells, so the release first gives
-each level a base with spares, and then makes the change on that base.
-
-The RTL and the layout scripts of release 1.1 are kept as they are, so that
-``make`` still builds release 1.1's routed block. The change to the RTL, the
-bench, the model and the four-state bench stands as patches in eco/, which
-``make`` applies to a copy in build/eco/src. That copy is synthesized with
-the level's own script and settings, and its netlist is the reference of
-the change.
-
-Spare cells
-~~~~~~~~~~~
-
-The spares give later fixes gates and flip-flops that can be wired in metal
-alone. They are placed into release 1.1's routed block by flow/spares.tcl.
-Each cluster holds two flip-flops (``DFFHQNx1``, without scan), two NAND2,
-two NOR2, two inverters, one AO21 and one BUFx2, all RVT, and one tie cell
-(``TIELOx1``) that holds every input low, clock pins included, since the
-clock tree is already built. Outputs are left open.
-
-Clusters stand on an even grid of 12 by 9 sites over the core and on five
-more sites around each of two focuses, the probe input's registers
-(``u_probe.u_in``) and the ring node (``u_ring``), where changes to the probe
-protocol and the status are most likely. A site is dropped if its cluster
-would reach into a macro's halo, a channel between banks or the 10 um next
-to the core's edge, where the port buffers stand, or would overlap another
-cluster. Each spare takes the run of fill cells nearest its cluster's centre
-that is wide enough, widest cells first, and the fill under it is removed.
-Every other cell keeps its place, taps included. Only the new tie nets are
-routed, and the rows are then filled again.
-
-Spares are named ``spare_NN_KIND`` (for example ``spare_41_dff0``), so they
-are counted apart from the function's cells:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Clusters
-     - Spare cells, tie cells included
-     - Function cells
-     - Share
-   * - ``isernia``
-     - 46
-     - 506
-     - 49,237
-     - 1.03%
-   * - ``isernia_1200``
-     - 45
-     - 495
-     - 49,309
-     - 1.00%
-
-runs/spares_isernia.png and runs/spares_isernia_1200.png show where they
-stand. Each base is signed off in
-full, with its frozen check against release 1.1's routed block (placement,
-pins and outline).
-
-The change
-~~~~~~~~~~
-
-flow/eco_patch.py derives the patch. It simulates the base netlist and the
-netlist of the changed RTL on the same random words for every port, register
-and macro output, with registers paired by name, and finds the registers
-whose next state differs and those that are new. At both levels these are:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Register
-     - Change
-     - Cells
-   * - ``u_probe.u_in.batch_open``
-     - the reset input of the gate that forms its next state is ANDed with
-       the synchronized ring reset
-     - one spare AO21 (B held low)
-   * - ``u_ring.up_status[13]``
-     - D is cut from its tie cell and driven from ``batch_open``'s QN
-     - one spare inverter
-   * - ``u_ring_active_sync.meta`` and ``.q``
-     - new, a two-stage synchronizer of ``ring_rst_n`` into ``clk``
-     - two spare flip-flops and one spare inverter between them
-
-The edit on ``batch_open``'s cone is found by trying each gate input of the
-cone, nearest first, with a two-input AND or OR of its net and the new
-register's output, until the patched cone equals the changed netlist's.
-Where several nets of the base carry the function that a new cell needs, one
-wired only below M5 is taken first, even through an extra inverter. Each new
-cell takes the nearest free spare of its kind. A chain such as the
-synchronizer is kept together, and a cell that must tap a net wired on M5 to
-M7 goes close to one of that net's pins. The synchronizer's flip-flops take the
-RTL's register names, so the constraints, the crossing entry and the
-equivalence check find them. Their clock pins join the nearest leaf of the
-core clock tree that is wired below M5. They are not on a scan chain.
-
-flow/change.tcl applies the patch to the base's routed database. Nets whose
-wiring lies on M1 to M4 lose their wires and are routed again on M2 to M4.
-Nets wired on M5 to M7 keep their wires, and the router mends them from what
-is left. Every cell keeps its place, fill and taps included, and M5 to M7
-with their vias stay those of the base (runs/11_release_1_2.rst gives the
-three routing attempts that led to this). The new crossing is bound in
-constraints/isernia_eco.sdc like the other reset crossings.
+Release 1.2 made one functional change, the cut probe batch held through a
+core reset and shown in STATUS[13] (doc/interface.rst), on ``isernia`` and
+``isernia_1200`` in metal only. Spare cells were placed into release 1.1's
+routed block (the base), and a patch derived from the netlist of the changed
+RTL was made on the base's spares, with the base's cells and its M5 to M7
+wiring kept. The synchronizer ``u_ring_active_sync`` was built from two spare
+flip-flops and stood on no scan chain. The RTL of the repository stayed that
+of release 1.1, and the change was a patch in eco/. Releases 1.2 to 1.4 are
+built from their own commits, as the README describes. Release 2.0 writes
+the change into the RTL and lays every level out anew (section Full-layer
+respin, release 2.0).
 
 Compact derivative isernia_compact
 ----------------------------------
 
 ``isernia_compact`` is release 1.2's function on a die 22.2% smaller, as a
-level with masks of its own. It is built from the repository's RTL with the
-change of release 1.2 applied (eco/rtl.patch, as ``make`` applies it), runs
-every bench test that the change runs, and keeps ``isernia``'s clock
+level with masks of its own. It is built from the repository's RTL, runs
+every bench test, and keeps ``isernia``'s clock
 (0.943 ns at SS), uncertainty, port budgets, modes, port names and sides,
 seven-layer stack, reserved M7 tracks, grid rule, SLVT cap, macro powers and
 IR limit. Its limits are ``isernia``'s with the die area at most 20,860 µm².
@@ -1413,11 +1319,136 @@ Spare cells
 ~~~~~~~~~~~
 
 Spares are part of the layout from the start. The clusters and names are
-release 1.2's (section Spare cells), on a grid of 13 by 10 sites with a
+those of section Spare cells, on a grid of 13 by 10 sites with a
 6 µm edge margin and five sites around each of the two focuses; the flow
 puts them down with the logic before legalization, with their inputs tied
 low. The routed block holds 44 clusters, 484 spare cells (0.97% of its
 49,753 other cells), counted apart by their ``spare_NN_KIND`` names.
+
+Full-layer respin, release 2.0
+------------------------------
+
+Release 2.0 lays all three levels out anew from one RTL, which holds release
+1.2's function as written source, as do the testbench, the reference model
+and the four-state reset bench. Function, ports, probe latency (8 cycles),
+throughput, clocks, modes, port budgets, outlines, pin positions and the
+limits stay those of release 1.4, and every mask is new.
+
+Synchronizers and scan
+~~~~~~~~~~~~~~~~~~~~~~
+
+``test_mode`` bypasses the two domain reset synchronizers, ``u_core_reset``
+and ``u_ring_reset``, and nothing else. Every other synchronizer
+(``u_ring.u_req_sync``, ``u_ring.u_ack_sync`` and ``u_ring_active_sync``) is
+on a scan chain and is not bypassed. ``u_ring_active_sync`` stays a
+``sync_cell`` of ``ring_rst_n`` into ``clk`` with its register names. Its two
+flip-flops have no reset and its output clears one register, so scan
+controls and observes it through the chain, and capture tests the logic
+between its second stage and ``batch_open``. A bypass would select the pin in
+every capture, and a bypass inside ``sync_cell`` would also bypass the ring
+handshake's synchronizers. The bound on the crossing into its first stage
+stands in the common constraints, so both modes carry it.
+
+At every level the two flip-flops are scan flip-flops on a ``clk`` chain, the
+first stage shifting straight into the second. The chain lengths are given
+in doc/integration.rst, section Scan.
+
+Resets and the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+doc/interface.rst, section Resets, gives the window inside which a reset no
+longer counts as alone and the overlap and window in test mode. A zero-delay
+simulation never resolves a synchronizer late, so the testbench can make one
+first stage resolve an edge late (``+late=core`` or ``+late=ring``). It
+moves that synchronizer's pin one ``clk`` period later, because the bench
+drives only the ports and runs unchanged on the netlists. ``rst_n`` feeds
+only ``u_core_reset``, and the move of ``ring_rst_n`` is kept between two
+``ring_clk`` edges, where the ring domain cannot see it. In test mode only
+``ring_rst_n`` is moved, since ``rst_n`` then reaches the core directly.
+
+The ``resets`` run ends with the cases at the edges of these rules, each
+with the synchronizer late on which it depends: both resets overlapping by
+two cycles with either pin falling last, and a ring, a core, a ring and a
+core reset in turn, two cycles apart, once with each synchronizer late. The
+``test_mode`` run adds a core reset alone, a ring reset alone and both resets
+in mid-batch, each followed by an access at the first edge that can take it,
+and the overlap and window of test mode with the ring synchronizer late.
+Each case reads STATUS[13] through the ring before any probe beat can change
+it. ``make check-reset-edges-bad`` runs each case once shortened below its
+rule, the overlaps and the window of test mode by one cycle, and checks that
+it fails with its own message. The window cases of mission mode run with no
+cycle between the pins, because one cycle still gives the outcome of a reset
+alone.
+
+Pins and outline
+~~~~~~~~~~~~~~~~
+
+The chip has placed the block by release 1.4's pins, so a new netlist must
+not move them. Each level's signal pins are placed and fixed at the floorplan
+from a table of release 1.4's positions (flow/pins/LEVEL.txt, the layer and
+box of each port with the die and the core), which scripts/pin_table.py
+wrote from the level's routed DEF. Each 2.0 layout and abstract is compared
+with its table and outline in sign-off, and the placed block in CI.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells give later fixes gates and flip-flops that can be wired in metal
+alone. Each cluster holds two flip-flops (``DFFHQNx1``, without scan), two
+NAND2, two NOR2, two inverters, one AO21 and one BUFx2, all RVT, and one tie
+cell (``TIELOx1``) that holds every input low. Outputs are left open.
+Clusters stand on an even grid over the core and on five more sites around
+each of two focuses, the probe input's registers (``u_probe.u_in``) and the
+ring node (``u_ring``), where changes to the probe protocol and the status
+are most likely. A site is dropped if its cluster would reach into a macro's
+halo, a channel between banks or the edge margin where the port buffers
+stand. The flow puts the clusters down with the logic before legalization,
+so they count in every region's density. Spares are named ``spare_NN_KIND``
+(for example ``spare_41_dff0``) and are counted apart from the function's
+cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Edge margin
+     - Clusters
+     - Spare cells, tie cells included
+     - Share of the function's cells at placement
+   * - ``isernia``
+     - 12 by 9
+     - 10 µm
+     - 46
+     - 506
+     - 1.11%
+   * - ``isernia_1200``
+     - 12 by 9
+     - 10 µm
+     - 46
+     - 506
+     - 1.11%
+   * - ``isernia_compact``
+     - 13 by 10
+     - 6 µm
+     - 44
+     - 484
+     - 1.06%
+
+Routing rule
+~~~~~~~~~~~~
+
+Global routing must end with no gcell edge over its adjusted capacity before
+detailed routing starts, at every level. The levels meet it by floorplan and
+placement, never by the router's capacity or derating. ``isernia`` keeps its
+floorplan and macro positions. The speed grade shares them and puts its port
+buffers at their pins as the compact level does, because its pins are
+``isernia``'s and do not follow its own placement, and it keeps a 2.16 µm
+buffer-only strip along the value macro's pin edge, where its 512 data pins
+escape. The compact level pads every cell that the first placement puts in
+its window band between the bank rows by one site, which holds that band at
+or below the mean density. The attempts and their figures are recorded in
+runs/14_release_2_0.rst.
 
 Reference model results
 -----------------------
@@ -1469,6 +1500,7 @@ Release 1.1 adds the speed grade ``isernia_1200`` (section Speed grade
 isernia_1200) with no change to the RTL, and fixes the core at the frozen
 outline for both levels. ``isernia``'s layout stays that of release 1.0.
 
-Release 1.2 changes the function in metal only, on a base with spare cells
-(section Release 1.2: spare cells and a change in metal). The RTL of the
-repository stays that of release 1.1, and the change is a patch in eco/.
+Release 1.2 changed the function in metal only, on a base with spare cells
+(section Release 1.2: a change in metal). Release 2.0 writes that change
+into the RTL, which is otherwise the frozen RTL, and lays all three levels
+out anew (section Full-layer respin, release 2.0).

@@ -8,6 +8,7 @@ module isernia_tb;
   localparam int RING_RESET_CYCLES = 4;
 
   localparam int SYNC_STAGES = 2;
+  localparam int FIRST_ACCESS_EDGE = 4;
   localparam int LATENCY = 8;
   localparam int SETTLE_RING_CYCLES = 34;
   localparam longint PARTITION_SETTLE_CYCLES = 600;
@@ -82,6 +83,7 @@ module isernia_tb;
   real     period_ns = 0.943;
   real     watchdog_ns = 100000.0;
   string   waiting_for = "start";
+  string   late_name = "";
   bit      trace = 1'b0;
 
   function automatic void fail(string message);
@@ -106,9 +108,12 @@ module isernia_tb;
   end
 
   // ring clock, unrelated phase
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam real RING_START_NS = 3.217;
+
   initial begin
-    #3.217;
-    forever #5.0 ring_clk = ~ring_clk;
+    #(RING_START_NS);
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
   end
 
   initial begin
@@ -466,14 +471,19 @@ module isernia_tb;
     return 1'b0;
   endfunction
 
+  // the bypassed synchronizer opens the ports two edges earlier in test mode
+  function automatic int first_access_edge();
+    return test_mode ? FIRST_ACCESS_EDGE - SYNC_STAGES : FIRST_ACCESS_EDGE;
+  endfunction
+
   function automatic void model_probe_beat(logic [63:0] data, logic [7:0] keep, logic last);
     result_t expected;
     logic [15:0] code;
     if (phase == PHASE_DISCARD) begin
       beats_discarded++;
-      if (first_access_after_reset && cycle != core_release_cycle + 4)
-        fail($sformatf("first probe beat after the core reset taken at edge %0d after rst_n rose, expected 4",
-                       cycle - core_release_cycle));
+      if (first_access_after_reset && cycle != core_release_cycle + first_access_edge())
+        fail($sformatf("first probe beat after the core reset taken at edge %0d after rst_n rose, expected %0d",
+                       cycle - core_release_cycle, first_access_edge()));
       first_access_after_reset = 1'b0;
       batch_open = !last;
       if (last)
@@ -999,6 +1009,64 @@ module isernia_tb;
     return 1.0 + 8.0 * ($urandom % 1000) / 1000.0;
   endfunction
 
+  // late synchronizers
+  bit late_core = 1'b0;
+  bit late_ring = 1'b0;
+  bit run_late_core = 1'b0;
+  bit run_late_ring = 1'b0;
+
+  // time since the last rising edge of ring_clk
+  function automatic real ring_position(realtime instant);
+    real since;
+    since = instant - RING_START_NS - RING_PERIOD_NS / 2.0;
+    return since - RING_PERIOD_NS * $floor(since / RING_PERIOD_NS);
+  endfunction
+
+  // no ring_clk edge from the instant to one clk period later
+  function automatic bit ring_clear(realtime instant);
+    real position;
+    position = ring_position(instant);
+    return position > 0.01 && position + period_ns < RING_PERIOD_NS - 0.01;
+  endfunction
+
+  function automatic void set_core_pin(logic value);
+    rst_n = value;
+    if (value)
+      core_release_cycle = cycle;
+  endfunction
+
+  // A synchronizer that resolves one edge late is modelled at its pin, which then changes one clk
+  // period later. In test mode rst_n also reaches the core directly, so it is never moved there.
+  task automatic drive_core_pin(logic value);
+    if (late_core && !test_mode) begin
+      fork
+        begin
+          #(period_ns);
+          set_core_pin(value);
+        end
+      join_none
+    end else begin
+      set_core_pin(value);
+    end
+  endtask
+
+  // The ring pin also feeds the ring domain, which sees no difference only while the move crosses no
+  // ring_clk edge.
+  task automatic drive_ring_pin(logic value);
+    if (late_ring) begin
+      if (!ring_clear($realtime))
+        fail("bench would move the ring reset pin of a late synchronizer across a ring_clk edge");
+      fork
+        begin
+          #(period_ns);
+          ring_rst_n = value;
+        end
+      join_none
+    end else begin
+      ring_rst_n = value;
+    end
+  endtask
+
   // A pin rises no earlier than its whole number of cycles after it fell, so that a pulse is never
   // shorter than the minimum even when the release lands earlier in its cycle than the fall.
   task automatic release_core_reset(realtime fall, int cycles);
@@ -1006,23 +1074,22 @@ module isernia_tb;
     #(core_offset());
     if ($realtime < fall + cycles * period_ns)
       #(fall + cycles * period_ns - $realtime);
-    rst_n = 1'b1;
-    core_release_cycle = cycle;
+    drive_core_pin(1'b1);
   endtask
 
   task automatic release_ring_reset(realtime fall, int cycles);
     repeat (cycles) @(posedge ring_clk);
     #(ring_offset());
-    if ($realtime < fall + cycles * 10.0)
-      #(fall + cycles * 10.0 - $realtime);
-    ring_rst_n = 1'b1;
+    if ($realtime < fall + cycles * RING_PERIOD_NS)
+      #(fall + cycles * RING_PERIOD_NS - $realtime);
+    drive_ring_pin(1'b1);
   endtask
 
   task automatic core_reset_pulse(int cycles);
     realtime fall;
     @(posedge clk);
     #(core_offset());
-    rst_n = 1'b0;
+    drive_core_pin(1'b0);
     fall = $realtime;
     release_core_reset(fall, cycles);
   endtask
@@ -1031,7 +1098,7 @@ module isernia_tb;
     realtime fall;
     @(posedge ring_clk);
     #(ring_offset());
-    ring_rst_n = 1'b0;
+    drive_ring_pin(1'b0);
     fall = $realtime;
     release_ring_reset(fall, cycles);
   endtask
@@ -1039,8 +1106,8 @@ module isernia_tb;
   // both pins fall together and each rises after its own minimum
   task automatic both_resets();
     realtime fall;
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
+    drive_core_pin(1'b0);
+    drive_ring_pin(1'b0);
     fall = $realtime;
     fork
       release_core_reset(fall, CORE_RESET_CYCLES);
@@ -2306,7 +2373,7 @@ module isernia_tb;
       begin
         @(posedge ring_clk);
         #(ring_offset());
-        ring_rst_n = 1'b0;
+        drive_ring_pin(1'b0);
       end
     join
     fork
@@ -2314,7 +2381,7 @@ module isernia_tb;
     join
     repeat (RING_RESET_CYCLES - 1) @(posedge ring_clk);
     #(ring_offset());
-    ring_rst_n = 1'b1;
+    drive_ring_pin(1'b1);
 
     // read in the first cycle after reset
     @(posedge ring_clk);
@@ -2346,7 +2413,7 @@ module isernia_tb;
     wait_cycles(60);
     @(posedge ring_clk);
     #(ring_offset());
-    ring_rst_n = 1'b0;
+    drive_ring_pin(1'b0);
     fall = $realtime;
     probe_queue.push_back(cut_rest.pop_front());
     release_ring_reset(fall, RING_RESET_CYCLES);
@@ -2375,14 +2442,14 @@ module isernia_tb;
     if (core && !ring) begin
       repeat (offset) @(posedge clk);
       #(core_offset());
-      rst_n = 1'b0;
+      drive_core_pin(1'b0);
       release_core_reset($realtime, CORE_RESET_CYCLES);
     end else begin
       repeat (offset) @(posedge ring_clk);
       #(ring_offset());
-      ring_rst_n = 1'b0;
+      drive_ring_pin(1'b0);
       if (core)
-        rst_n = 1'b0;
+        drive_core_pin(1'b0);
       fall = $realtime;
       fork
         release_ring_reset(fall, RING_RESET_CYCLES);
@@ -2468,20 +2535,19 @@ module isernia_tb;
     realtime fall;
     @(posedge clk);
     #(core_offset());
-    rst_n = 1'b0;
+    drive_core_pin(1'b0);
     fall = $realtime;
     repeat (CORE_RESET_CYCLES) @(posedge clk);
     push_empty_load();
     @(posedge ring_clk);
     #1.0;
-    ring_rst_n = 1'b0;
+    drive_ring_pin(1'b0);
     fork
       release_ring_reset($realtime, RING_RESET_CYCLES);
       begin
         repeat (delay) @(posedge clk);
         #(core_offset());
-        rst_n = 1'b1;
-        core_release_cycle = cycle;
+        drive_core_pin(1'b1);
       end
     join
   endtask
@@ -2519,6 +2585,9 @@ module isernia_tb;
     queue_batch(80, 5, 1'b1);
     wait_cycles(int'($urandom % 60));
     ring_reset_pulse(RING_RESET_CYCLES);
+
+    // The ring node ignores the words at the first two ring_clk edges after the reset.
+    wait_ring_cycles(SYNC_STAGES);
     wait_results();
     recover_and_check(slice_partition, key, 1'b1);
 
@@ -2570,6 +2639,256 @@ module isernia_tb;
     wait_loaded();
     check_registers();
     probe_planned_and_check(4, 0);
+
+    test_reset_edges();
+  endtask
+
+  // Pin changes of one case fall on one clk phase, so that changes n cycles apart have exactly n rising
+  // edges of clk between them.
+  real pin_phase = 0.0;
+
+  task automatic next_pin_time();
+    @(posedge clk);
+    #(pin_phase);
+  endtask
+
+  // the first pin time at or after earliest from which a ring pin change ahead cycles later is clear of
+  // ring_clk edges
+  task automatic pin_time_after(realtime earliest, int ahead);
+    next_pin_time();
+    while ($realtime < earliest - 0.001 || !ring_clear($realtime + ahead * period_ns))
+      next_pin_time();
+  endtask
+
+  // Both resets overlap by exactly overlap cycles, each pin held for its minimum. With core_last, rst_n
+  // falls overlap cycles before ring_rst_n rises, otherwise ring_rst_n falls overlap cycles before rst_n
+  // rises.
+  task automatic overlapping_resets(bit core_last, int overlap);
+    realtime fall;
+    pin_phase = core_offset();
+    if (core_last) begin
+      pin_time_after(0.0, 0);
+      drive_ring_pin(1'b0);
+      fall = $realtime;
+      pin_time_after(fall + RING_RESET_CYCLES * RING_PERIOD_NS - overlap * period_ns, overlap);
+      drive_core_pin(1'b0);
+      repeat (overlap) next_pin_time();
+      drive_ring_pin(1'b1);
+      repeat (CORE_RESET_CYCLES - overlap) next_pin_time();
+      drive_core_pin(1'b1);
+    end else begin
+      next_pin_time();
+      drive_core_pin(1'b0);
+      fall = $realtime;
+      pin_time_after(fall + (CORE_RESET_CYCLES - overlap) * period_ns, 0);
+      drive_ring_pin(1'b0);
+      fall = $realtime;
+      repeat (overlap) next_pin_time();
+      drive_core_pin(1'b1);
+      pin_time_after(fall + RING_RESET_CYCLES * RING_PERIOD_NS, 0);
+      drive_ring_pin(1'b1);
+    end
+  endtask
+
+  // A ring, a core, a ring and a core reset in turn, so that the first core reset and the second ring
+  // reset each have the other pin changing at both edges of their window: ring_rst_n rises ring_core
+  // cycles before rst_n falls, and rst_n rises core_ring cycles before ring_rst_n falls.
+  task automatic resets_in_turn(int ring_core, int core_ring);
+    realtime fall;
+    pin_phase = core_offset();
+    pin_time_after(0.0, 0);
+    drive_ring_pin(1'b0);
+    fall = $realtime;
+    pin_time_after(fall + RING_RESET_CYCLES * RING_PERIOD_NS, 0);
+    drive_ring_pin(1'b1);
+    repeat (ring_core) next_pin_time();
+    drive_core_pin(1'b0);
+    fall = $realtime;
+    pin_time_after(fall + CORE_RESET_CYCLES * period_ns, core_ring);
+    drive_core_pin(1'b1);
+    repeat (core_ring) next_pin_time();
+    drive_ring_pin(1'b0);
+    fall = $realtime;
+    pin_time_after(fall + RING_RESET_CYCLES * RING_PERIOD_NS, 0);
+    drive_ring_pin(1'b1);
+    repeat (ring_core) next_pin_time();
+    drive_core_pin(1'b0);
+    repeat (CORE_RESET_CYCLES) next_pin_time();
+    drive_core_pin(1'b1);
+  endtask
+
+  typedef enum int {EDGE_CORE_LAST, EDGE_RING_LAST, EDGE_IN_TURN} edge_case_t;
+
+  // One case on a batch cut after three of six beats, with one synchronizer late. The batch state is read
+  // through the ring before any probe beat can change it. A closed batch lets the next start command in at
+  // once, and its rest is answered as a new batch. An open one holds the start command until its rest has
+  // been discarded.
+  task automatic reset_edge_case(edge_case_t kind, int first, int second, bit core_late,
+                                 logic [4:0] slice_partition, logic [63:0] key);
+    logic [15:0] status;
+    longint      discarded;
+    int          starts;
+    string       when;
+
+    queue_cut_head(3, 6);
+    wait_probe_sent();
+    wait_results();
+    check_registers();
+    late_core = core_late;
+    late_ring = !core_late;
+    case (kind)
+      EDGE_CORE_LAST: begin
+        overlapping_resets(1'b1, first);
+        when = $sformatf("after both resets overlapping by %0d clk cycles with rst_n falling last", first);
+      end
+      EDGE_RING_LAST: begin
+        overlapping_resets(1'b0, first);
+        when = $sformatf("after both resets overlapping by %0d clk cycles with ring_rst_n falling last", first);
+      end
+      default: begin
+        resets_in_turn(first, second);
+        when = $sformatf("after resets alone in turn with %0d clk cycles from ring_rst_n up to rst_n down and %0d from rst_n up to ring_rst_n down",
+                         first, second);
+      end
+    endcase
+    wait_cycles(2);
+    late_core = run_late_core;
+    late_ring = run_late_ring;
+    when = {when, core_late ? " (core" : " (ring", " synchronizer late", test_mode ? " in test mode)" : ")"};
+
+    settle();
+    ring_read(REG_STATUS, status);
+    expect_batch_flag(status, kind == EDGE_IN_TURN, when);
+    configure(slice_partition, key);
+    check_registers();
+    starts = starts_seen;
+    discarded = beats_discarded;
+    queue_random_load(32, 96, 32);
+    if (status[13]) begin
+      check_registers();
+      if (starts_seen != starts)
+        fail({"start command taken before the cut batch ended ", when});
+      probe_queue = {probe_queue, cut_rest};
+      wait_started();
+      wait_loaded();
+      if (beats_discarded != discarded + cut_rest.size())
+        fail($sformatf("%0d beats of the cut batch discarded %s, expected %0d", beats_discarded - discarded, when,
+                       cut_rest.size()));
+    end else begin
+      wait_started();
+      wait_loaded();
+      probe_queue = {probe_queue, cut_rest};
+      wait_results();
+    end
+    check_registers();
+    probe_planned_and_check(4, 0);
+  endtask
+
+  // cycles of the edge cases, which the bad runs take one or two from
+  int overlap_core_last = 2;
+  int overlap_ring_last = 2;
+  int gap_ring_core = 2;
+  int gap_core_ring = 2;
+  int test_overlap = 4;
+  int test_gap = 3;
+
+  // Resets at the edges of their timing rules, each case with the synchronizer late that the case depends
+  // on: the minimum overlap of both resets in either order, and resets alone at both edges of their window.
+  task automatic test_reset_edges();
+    logic [4:0]  slice_partition;
+    logic [63:0] key;
+
+    slice_partition = 5'(1 + $urandom % 31);
+    key = random_key();
+    configure(slice_partition, key);
+    queue_random_load(64, 256, 64);
+    wait_started();
+    wait_loaded();
+    reset_edge_case(EDGE_CORE_LAST, overlap_core_last, 0, 1'b1, slice_partition, key);
+    reset_edge_case(EDGE_RING_LAST, overlap_ring_last, 0, 1'b0, slice_partition, key);
+    reset_edge_case(EDGE_IN_TURN, gap_ring_core, gap_core_ring, 1'b0, slice_partition, key);
+    reset_edge_case(EDGE_IN_TURN, gap_ring_core, gap_core_ring, 1'b1, slice_partition, key);
+  endtask
+
+  // A ring frame with its header at the first ring_clk edge after ring_rst_n rises, at least the minimum
+  // after fall. Only in test mode does the ring node take it.
+  task automatic release_ring_with_read(realtime fall, output logic [15:0] value);
+    do
+      @(posedge ring_clk);
+    while ($realtime < fall + (RING_RESET_CYCLES - 1) * RING_PERIOD_NS);
+    #0.5;
+    fork
+      ring_read(REG_STATUS, value);
+      begin
+        @(posedge ring_clk);
+        #(ring_offset());
+        drive_ring_pin(1'b1);
+      end
+    join
+  endtask
+
+  // The batch stays open through a ring reset alone, and a start command waits for its tlast.
+  task automatic ring_reset_in_test_mode(logic [4:0] slice_partition, logic [63:0] key);
+    logic [15:0] value;
+    realtime     fall;
+
+    queue_cut_head(3, 6);
+    wait_probe_sent();
+    wait_results();
+    check_registers();
+    push_empty_load();
+    wait_cycles(60);
+    @(posedge ring_clk);
+    #(ring_offset());
+    drive_ring_pin(1'b0);
+    fall = $realtime;
+    probe_queue.push_back(cut_rest.pop_front());
+    release_ring_with_read(fall, value);
+    if (value !== 16'h0000)
+      expect_batch_flag(value, 1'b1, "in the first ring cycle after a ring reset in test mode");
+    wait_results();
+    configure(slice_partition, key);
+    check_registers();
+    if (starts_seen != starts_queued - 1)
+      fail("start command taken while a probe batch is open across a ring reset in test mode");
+    probe_queue = {probe_queue, cut_rest};
+    wait_results();
+    wait_started();
+    wait_loaded();
+    check_registers();
+  endtask
+
+  // Both pins fall together, rst_n rises first and ring_rst_n later, and each is followed by an access at
+  // the first edge that may take it: an empty batch on the probe stream and a STATUS read on the ring.
+  task automatic both_resets_in_test_mode(logic [4:0] slice_partition, logic [63:0] key);
+    logic [15:0] value;
+    realtime     fall;
+
+    queue_cut_head(3, 6);
+    wait_probe_sent();
+    wait_results();
+    check_registers();
+    @(posedge ring_clk);
+    #(ring_offset());
+    drive_core_pin(1'b0);
+    drive_ring_pin(1'b0);
+    fall = $realtime;
+    release_core_reset(fall, CORE_RESET_CYCLES);
+    first_access_after_reset = 1'b1;
+    push_probe(16'd0, 16'd0, 16'd0, 16'd0, 4'b0000, 1'b1);
+    release_ring_with_read(fall, value);
+    if (first_access_after_reset)
+      fail("no probe beat taken after both resets in test mode");
+    if (value !== 16'h0000)
+      expect_batch_flag(value, 1'b0, "in the first ring cycle after both resets in test mode");
+    configure(slice_partition, key);
+    check_registers();
+    queue_random_load(32, 96, 32);
+    wait_started();
+    wait_loaded();
+    probe_queue = {probe_queue, cut_rest};
+    wait_results();
+    check_registers();
   endtask
 
   // reset synchronizers bypassed
@@ -2593,7 +2912,7 @@ module isernia_tb;
     // core reset takes effect at the next edge
     @(posedge clk);
     #(core_offset());
-    rst_n = 1'b0;
+    drive_core_pin(1'b0);
     @(posedge clk);
     #(period_ns / 4.0);
     if (s_build_tready !== 1'b0 || s_probe_tready !== 1'b0)
@@ -2601,7 +2920,7 @@ module isernia_tb;
                      s_build_tready, s_probe_tready));
     repeat (CORE_RESET_CYCLES) @(posedge clk);
     #(core_offset());
-    rst_n = 1'b1;
+    drive_core_pin(1'b1);
 
     // load and probe as in mission mode
     queue_batch(3, 0, 1'b1);
@@ -2610,6 +2929,19 @@ module isernia_tb;
     wait_started();
     probe_planned_and_check(8);
     check_registers();
+
+    // core reset alone in mid-batch, with the start command sent first and with the rest sent at once
+    cut_batch(3, 6, CUT_START_FIRST);
+    cut_batch(3, 6, CUT_REST_FIRST);
+
+    // ring reset alone and both resets in mid-batch
+    ring_reset_in_test_mode(slice_partition, key);
+    both_resets_in_test_mode(slice_partition, key);
+
+    // The core reset acts at the pin while the ring reset still passes u_ring_active_sync, so the overlap
+    // and the window are longer than in mission mode.
+    reset_edge_case(EDGE_RING_LAST, test_overlap, 0, 1'b0, slice_partition, key);
+    reset_edge_case(EDGE_IN_TURN, test_gap, test_gap, 1'b0, slice_partition, key);
 
     // both resets in mission mode
     @(negedge clk);
@@ -2624,6 +2956,23 @@ module isernia_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
+
+    // synchronizer resolving late, and the cycles of the reset edge cases
+    if ($value$plusargs("late=%s", late_name)) begin
+      run_late_core = (late_name == "core");
+      run_late_ring = (late_name == "ring");
+      if (!run_late_core && !run_late_ring)
+        fail($sformatf("unknown synchronizer %s in +late", late_name));
+      late_core = run_late_core;
+      late_ring = run_late_ring;
+    end
+    void'($value$plusargs("overlap_core_last=%d", overlap_core_last));
+    void'($value$plusargs("overlap_ring_last=%d", overlap_ring_last));
+    void'($value$plusargs("gap_ring_core=%d", gap_ring_core));
+    void'($value$plusargs("gap_core_ring=%d", gap_core_ring));
+    void'($value$plusargs("test_overlap=%d", test_overlap));
+    void'($value$plusargs("test_gap=%d", test_gap));
+
     void'($urandom(seed));
     foreach (staged_key[i]) begin
       staged_key[i] = RESET_KEY[16*i +: 16];
@@ -2641,6 +2990,7 @@ module isernia_tb;
       "protocol": test_protocol();
       "core_reset": test_core_reset();
       "cut_batch": test_cut_batch();
+      "reset_edges": test_reset_edges();
       "ring_reset": test_ring_reset();
       "test_mode": test_reset_bypass();
       "resets": begin
