@@ -10,8 +10,9 @@
 # output that has a timing arc from a constant input, for the model's session
 # to take as assigned transitions.
 #
-# Run by sta with VIEW_CORNER, SLOW_LIBS, TYPICAL_LIBS, FAST_LIBS,
-# FINAL_NETLIST, FINAL_SPEF, FLOW_SDC and CONSTANT_SLEWS (the file written).
+# Run by sta with VIEW_MODE, VIEW_CORNER, VIEW_SDC (the mode's constraints),
+# VIEW_SPEF (the corner's parasitics of the views), SLOW_LIBS, TYPICAL_LIBS,
+# FAST_LIBS, FINAL_NETLIST and CONSTANT_SLEWS (the file written).
 
 proc fail {message} {
   puts stderr "constant-slews: FAIL, $message"
@@ -25,9 +26,9 @@ foreach library_file $libraries {
 }
 read_verilog $::env(FINAL_NETLIST)
 link_design isernia
-read_spef $::env(FINAL_SPEF)
+read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 2
 
@@ -96,7 +97,7 @@ while {[llength $drivers] > 0} {
 }
 
 set file [open $::env(CONSTANT_SLEWS) w]
-puts $file "# written by flow/constant_slews.tcl: slews of the $corner corner, in ps, at outputs"
+puts $file "# written by flow/constant_slews.tcl: slews of the $::env(VIEW_MODE) mode at the $corner corner, in ps, at outputs"
 puts $file "# with a timing arc from an input held constant, as the sign-off timer reads them"
 foreach name [lsort -dictionary [dict keys $outputs]] {
   set vertex [lindex [[dict get $outputs $name] vertices] 0]
@@ -111,4 +112,4 @@ foreach name [lsort -dictionary [dict keys $outputs]] {
   }
 }
 close $file
-puts "constant-slews: $corner corner, [dict size $outputs] outputs behind constant inputs, from $held_ports held ports and $tie_cells tie cell outputs"
+puts "constant-slews: $::env(VIEW_MODE) mode, $corner corner, [dict size $outputs] outputs behind constant inputs, from $held_ports held ports and $tie_cells tie cell outputs"

@@ -8,7 +8,7 @@
 # corner alone loaded, and names the register that sign-off uses there.
 #
 # Run by sta with EXPORT_CORNER, SLOW_LIBS, FAST_LIBS, FINAL_NETLIST,
-# FINAL_SPEF, VIEW_SDC and EXPORT_FILE.
+# VIEW_SPEF, VIEW_SDC and EXPORT_FILE.
 
 set corner $::env(EXPORT_CORNER)
 if {$corner ni {slow fast}} {
@@ -21,7 +21,7 @@ foreach library_file [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(FAST_
 }
 read_verilog $::env(FINAL_NETLIST)
 link_design isernia
-read_spef $::env(FINAL_SPEF)
+read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]

@@ -3,11 +3,12 @@
 
 usage: model_ports.py RAW_LIB DRIVEN IDEAL CORRECTED_LIB TABLE
 
-DRIVEN and IDEAL are the figures of flow/port_wires.tcl for one corner. Where
-the ideal edge at the pin makes an arc optimistic against the driven block,
-the arc takes the difference as pessimism: a setup or hold need is raised in
-every value of its constraint tables, and an output gets a copy of each of
-its clock-to-output arcs lowered by the difference, which a timer reads for
+DRIVEN and IDEAL are the figures of flow/port_wires.tcl for one mode and
+corner, one for each port, check and clock pin. Where the ideal edge at the
+pin makes an arc optimistic against the driven block, the arc takes the
+difference as pessimism: a setup or hold need is raised in every value of
+its constraint tables, and an output gets a copy of each of its
+clock-to-output arcs lowered by the difference, which a timer reads for
 the earliest output only, since it takes the latest arc for the latest
 output. Values are rounded away from optimism.
 """
@@ -42,7 +43,12 @@ def read_figures(path):
             port, check, value, clock_pin = words
             if check not in ("setup", "hold", "out_max", "out_min"):
                 fail(f"{path} line {number} has an unknown check {check}")
-            figures[(port, check)] = (float(value), clock_pin)
+            value = float(value)
+            # the worst of several paths to one clock, the earliest for out_min
+            key = (port, check, clock_pin)
+            if key in figures:
+                value = min(value, figures[key]) if check == "out_min" else max(value, figures[key])
+            figures[key] = value
     if not figures:
         fail(f"{path} holds no figure")
     return figures
@@ -121,10 +127,8 @@ def main():
         fail(f"the driven and ideal runs time different ports and checks, for example {missing}")
 
     corrections = []
-    for (port, check), (driven_value, clock_pin) in sorted(driven.items()):
-        ideal_value, ideal_clock = ideal[(port, check)]
-        if ideal_clock != clock_pin:
-            fail(f"{port} {check} is timed against {clock_pin} driven and {ideal_clock} ideal")
+    for (port, check, clock_pin), driven_value in sorted(driven.items()):
+        ideal_value = ideal[(port, check, clock_pin)]
         if check == "out_max":
             optimism = driven_value - ideal_value
         elif check == "out_min":

@@ -7,13 +7,15 @@
 # This script times the routed block with the sign-off timer in both ways,
 # one way a run (PORT_WIRE_SIDE driven or ideal), and writes for every port
 # the setup and hold needs of each input and the latest and earliest
-# clock-to-output times, taken at the pin. The ideal run takes the slews
-# that the driven run gave at each input pin, as the model's tables are read
-# at them.
+# clock-to-output times, taken at the pin, once for each clock that times the
+# port (scan_en has two in scan shift). The ideal run takes the slews that
+# the driven run gave at each input pin, as the model's tables are read at
+# them.
 #
-# Run by sta with VIEW_CORNER, SLOW_LIBS, TYPICAL_LIBS, FAST_LIBS,
-# FINAL_NETLIST, FINAL_SPEF, FLOW_SDC, PORT_WIRE_SIDE, PORT_SLEWS (written by
-# the driven run, read by the ideal run) and PORT_FIGURES (written).
+# Run by sta with VIEW_MODE, VIEW_CORNER, VIEW_SDC (the mode's constraints),
+# VIEW_SPEF (the corner's parasitics of the views), SLOW_LIBS, TYPICAL_LIBS,
+# FAST_LIBS, FINAL_NETLIST, PORT_WIRE_SIDE, PORT_SLEWS (written by the driven
+# run, read by the ideal run) and PORT_FIGURES (written).
 
 proc fail {message} {
   puts stderr "port-wires: FAIL, $message"
@@ -31,7 +33,7 @@ foreach library_file $libraries {
 }
 read_verilog $::env(FINAL_NETLIST)
 link_design isernia
-read_spef $::env(FINAL_SPEF)
+read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 
 # the ideal run reads the constraints without set_driving_cell, as the model's
@@ -40,7 +42,7 @@ if {$side eq "ideal"} {
   set sdc_dir [file rootname $::env(PORT_FIGURES)]_sdc
   file mkdir $sdc_dir
   set dropped 0
-  foreach source [glob [file dirname $::env(FLOW_SDC)]/*.sdc] {
+  foreach source [glob [file dirname $::env(VIEW_SDC)]/*.sdc] {
     set input [open $source]
     set lines [split [read $input] "\n"]
     close $input
@@ -57,13 +59,13 @@ if {$side eq "ideal"} {
   if {$dropped == 0} {
     fail "the constraints hold no set_driving_cell line to leave out"
   }
-  read_sdc $sdc_dir/[file tail $::env(FLOW_SDC)]
+  read_sdc $sdc_dir/[file tail $::env(VIEW_SDC)]
   if {![file readable $::env(PORT_SLEWS)]} {
     fail "no slews of the driven run at $::env(PORT_SLEWS)"
   }
   source $::env(PORT_SLEWS)
 } else {
-  read_sdc $::env(FLOW_SDC)
+  read_sdc $::env(VIEW_SDC)
 }
 set_propagated_clock [all_clocks]
 suppress_msg 1010
@@ -122,11 +124,11 @@ foreach clock [all_clocks] {
 set clock_ports [lmap name [dict keys $clock_pins] {dict get $clock_pins $name port}]
 
 set figures [open $::env(PORT_FIGURES) w]
-puts $figures "# written by flow/port_wires.tcl: $side run of the $corner corner, in ps"
+puts $figures "# written by flow/port_wires.tcl: $side run of the $::env(VIEW_MODE) mode at the $corner corner, in ps"
 puts $figures "# port check figure clock-pin; setup and hold needs at the pin, clock-to-output at the pin"
 if {$side eq "driven"} {
   set slews [open $::env(PORT_SLEWS) w]
-  puts $slews "# written by flow/port_wires.tcl: slews at the input pins behind the driver, $corner corner, in ps"
+  puts $slews "# written by flow/port_wires.tcl: slews at the input pins behind the driver, $::env(VIEW_MODE) mode, $corner corner, in ps"
 }
 set counts [dict create input 0 output 0]
 set pin_point [expr {$side eq "ideal" ? 0 : 1}]
@@ -172,10 +174,10 @@ foreach port [get_ports *] {
     continue
   }
 
-  # latest and earliest clock-to-output at the pin
+  # latest and earliest clock-to-output at the pin, for each launching clock
   set vertex [port_vertex $port]
   foreach out_side {max min} {
-    set worst ""
+    set worst {}
     foreach rise_fall {rise fall} {
       set iterator [$vertex path_iterator $rise_fall $out_side]
       while {[$iterator has_next]} {
@@ -183,15 +185,21 @@ foreach port [get_ports *] {
         if {![regexp {^\S+ \S+ [v^](?:min|max) (\S+) \^ } [$path tag] all clock] || ![dict exists $clock_pins $clock]} {
           continue
         }
+        # a path from an input with no register between, timed on the
+        # input's clock, has no clock-to-output arc
+        if {[[[$path start_path] pin] is_top_level_port]} {
+          continue
+        }
         set time [expr {[time_ui [$path arrival]] - [dict get $clock_pins $clock $out_side]}]
-        if {$worst eq "" || ($out_side eq "max" && $time > [lindex $worst 0]) || ($out_side eq "min" && $time < [lindex $worst 0])} {
-          set worst [list $time [dict get $clock_pins $clock port]]
+        if {![dict exists $worst $clock] || ($out_side eq "max" && $time > [dict get $worst $clock]) \
+            || ($out_side eq "min" && $time < [dict get $worst $clock])} {
+          dict set worst $clock $time
         }
       }
       $iterator finish
     }
-    if {$worst ne ""} {
-      puts $figures [format "%s out_%s %.3f %s" $name $out_side {*}$worst]
+    dict for {clock time} $worst {
+      puts $figures [format "%s out_%s %.3f %s" $name $out_side $time [dict get $clock_pins $clock port]]
       dict incr counts output
     }
   }
@@ -203,4 +211,4 @@ if {$side eq "driven"} {
 if {[dict get $counts input] == 0 || [dict get $counts output] == 0} {
   fail "no figure of an input or of an output was found"
 }
-puts "port-wires: $side run of the $corner corner, [dict get $counts input] input and [dict get $counts output] output figures"
+puts "port-wires: $side run of the $::env(VIEW_MODE) mode at the $corner corner, [dict get $counts input] input and [dict get $counts output] output figures"

@@ -13,9 +13,26 @@ VIEWS_LIMIT := 20m
 TYPICAL_LIBS := $(subst _SS_nldm_,_TT_nldm_,$(SLOW_LIBS))
 VIEW_CORNERS := slow typical fast
 export TYPICAL_LIBS
+TIMER_RUN     = $(if $(PIN_CPUS),taskset -c $(PIN_CPUS)) timeout $(VIEWS_LIMIT) \
+	sta -no_init -no_splash -threads $(THREADS) -exit
+
+# Timing models of both modes. The func model keeps its released name
+# (isernia_slow.lib) and the shift model carries its mode (isernia_shift_slow.lib),
+# so the stem of every model file, slow or shift_slow, gives its mode and corner.
+MODEL_STEMS  := $(VIEW_CORNERS) $(addprefix shift_,$(VIEW_CORNERS))
+model_mode    = $(if $(filter shift_%,$(1)),shift,func)
+model_corner  = $(patsubst shift_%,%,$(1))
+model_env     = VIEW_MODE=$(call model_mode,$(1)) VIEW_CORNER=$(call model_corner,$(1)) \
+	VIEW_SDC=$(if $(filter shift_%,$(1)),$(SHIFT_SDC),$(FUNC_SDC)) \
+	VIEW_SPEF=$(VIEWS)/$(LEVEL)_$(call model_corner,$(1)).spef
+
+# Every timing of the views reads the parasitics extracted here from the
+# final database, which are handed off. The layout's final SPEF is extracted
+# in the finishing session and can differ from them.
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_$(corner).spef)
 
 VIEW_FILES := $(VIEWS)/$(LEVEL).gds $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL).v \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_$(corner).lib $(VIEWS)/$(LEVEL)_$(corner).spef) \
+	$(VIEW_SPEFS) $(foreach stem,$(MODEL_STEMS),$(VIEWS)/$(LEVEL)_$(stem).lib) \
 	$(foreach mode,func shift,$(foreach corner,slow fast,$(VIEWS)/$(LEVEL)_$(mode)_$(corner).sdc) \
 		$(VIEWS)/readback_$(mode)/sdc_readback.txt)
 
@@ -38,33 +55,46 @@ $(VIEWS)/$(LEVEL).lef: $(BUILD)/stamps/views.sha
 	VIEW=abstract VIEWS=$(VIEWS) $(call stage_run,$(VIEWS_LIMIT)) flow/views.tcl 2>&1 | tee $(VIEWS)/abstract.log \
 		|| { rm -f $@; exit 1; }
 
+# parasitics of each corner, which the models of both modes read
+$(VIEWS)/$(LEVEL)_%.spef: $(BUILD)/stamps/views.sha
+	mkdir -p $(VIEWS)
+	VIEW=parasitics VIEW_CORNER=$* VIEWS=$(VIEWS) $(call stage_run,$(VIEWS_LIMIT)) flow/views.tcl 2>&1 \
+		| tee $(VIEWS)/parasitics_$*.log || { rm -f $@; exit 1; }
+
 # slews behind inputs held constant, as the sign-off timer reads them; kept
 # once made, like the models that read them
-.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/constant_slews_$(corner).tcl)
-$(VIEWS)/constant_slews_%.tcl: $(BUILD)/stamps/views.sha flow/constant_slews.tcl
+.SECONDARY: $(foreach stem,$(MODEL_STEMS),$(VIEWS)/constant_slews_$(stem).tcl)
+$(VIEWS)/constant_slews_%.tcl: $(BUILD)/stamps/views.sha flow/constant_slews.tcl $(VIEW_SPEFS)
 	mkdir -p $(VIEWS)
-	VIEW_CORNER=$* CONSTANT_SLEWS=$@ $(if $(PIN_CPUS),taskset -c $(PIN_CPUS)) timeout $(VIEWS_LIMIT) \
-		sta -no_init -no_splash -threads $(THREADS) -exit flow/constant_slews.tcl > $(VIEWS)/constant_slews_$*.log 2>&1 \
+	$(call model_env,$*) CONSTANT_SLEWS=$@ $(TIMER_RUN) flow/constant_slews.tcl > $(VIEWS)/constant_slews_$*.log 2>&1 \
 		|| { grep '^constant-slews' $(VIEWS)/constant_slews_$*.log >&2; rm -f $@; exit 1; }
 	grep '^constant-slews' $(VIEWS)/constant_slews_$*.log
 
-$(VIEWS)/raw/$(LEVEL)_%.lib $(VIEWS)/$(LEVEL)_%.spef: $(BUILD)/stamps/views.sha $(VIEWS)/constant_slews_%.tcl
-	mkdir -p $(VIEWS)
-	VIEW=timing VIEW_CORNER=$* VIEWS=$(VIEWS) $(call stage_run,$(VIEWS_LIMIT)) flow/views.tcl 2>&1 | tee $(VIEWS)/timing_$*.log \
-		|| { rm -f $(VIEWS)/raw/$(LEVEL)_$*.lib $(VIEWS)/$(LEVEL)_$*.spef; exit 1; }
+# the model of one mode and corner as the timer writes it, from ideal edges
+MODEL_SESSION = mkdir -p $(VIEWS)/raw; \
+	VIEW=timing $(call model_env,$(1)) VIEWS=$(VIEWS) $(call stage_run,$(VIEWS_LIMIT)) flow/views.tcl 2>&1 \
+	| tee $(VIEWS)/timing_$(1).log || { rm -f $@; exit 1; }
+
+FUNC_RAW_MODELS  := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/raw/$(LEVEL)_$(corner).lib)
+SHIFT_RAW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/raw/$(LEVEL)_shift_$(corner).lib)
+
+$(FUNC_RAW_MODELS): $(VIEWS)/raw/$(LEVEL)_%.lib: $(VIEWS)/$(LEVEL)_%.spef $(VIEWS)/constant_slews_%.tcl
+	$(call MODEL_SESSION,$*)
+
+$(SHIFT_RAW_MODELS): $(VIEWS)/raw/$(LEVEL)_shift_%.lib: $(VIEWS)/$(LEVEL)_%.spef $(VIEWS)/constant_slews_shift_%.tcl
+	$(call MODEL_SESSION,shift_$*)
 
 # each port's wire timed behind the constraints' driver and from an ideal
 # edge, and the model's arcs given the difference where that is optimistic
-PORT_WIRES_RUN = VIEW_CORNER=$(1) PORT_WIRE_SIDE=$(2) PORT_SLEWS=$(3) PORT_FIGURES=$(4) \
-	$(if $(PIN_CPUS),taskset -c $(PIN_CPUS)) timeout $(VIEWS_LIMIT) \
-	sta -no_init -no_splash -threads $(THREADS) -exit flow/port_wires.tcl > $(basename $(4)).log 2>&1 \
+PORT_WIRES_RUN = $(call model_env,$(1)) PORT_WIRE_SIDE=$(2) PORT_SLEWS=$(3) PORT_FIGURES=$(4) \
+	$(TIMER_RUN) flow/port_wires.tcl > $(basename $(4)).log 2>&1 \
 	|| { grep '^port-wires' $(basename $(4)).log >&2; rm -f $(4); exit 1; }; \
 	grep '^port-wires' $(basename $(4)).log
 
-# the models as the timer wrote them are kept for the comparison's bad case
-.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/raw/$(LEVEL)_$(corner).lib $(VIEWS)/port_wires/driven_$(corner).txt \
-	$(VIEWS)/port_wires/ideal_$(corner).txt)
-$(VIEWS)/port_wires/driven_%.txt: $(BUILD)/stamps/views.sha flow/port_wires.tcl
+# the models as the timer wrote them are kept in raw/
+.SECONDARY: $(FUNC_RAW_MODELS) $(SHIFT_RAW_MODELS) \
+	$(foreach stem,$(MODEL_STEMS),$(VIEWS)/port_wires/driven_$(stem).txt $(VIEWS)/port_wires/ideal_$(stem).txt)
+$(VIEWS)/port_wires/driven_%.txt: $(BUILD)/stamps/views.sha flow/port_wires.tcl $(VIEW_SPEFS)
 	mkdir -p $(VIEWS)/port_wires
 	$(call PORT_WIRES_RUN,$*,driven,$(VIEWS)/port_wires/slews_$*.tcl,$@)
 
@@ -77,70 +107,74 @@ $(VIEWS)/$(LEVEL)_%.lib: $(VIEWS)/raw/$(LEVEL)_%.lib $(VIEWS)/port_wires/driven_
 
 # Constraints of each mode for each sign-off corner, written by the sign-off
 # timer (flow/export_sdc.tcl), and read back against the level's own
-EXPORT_SDC_RUN = EXPORT_CORNER=$(1) VIEW_SDC=$(2) EXPORT_FILE=$(3) $(if $(PIN_CPUS),taskset -c $(PIN_CPUS)) \
-	timeout $(VIEWS_LIMIT) sta -no_init -no_splash -threads $(THREADS) -exit flow/export_sdc.tcl \
+EXPORT_SDC_RUN = EXPORT_CORNER=$(1) VIEW_SDC=$(2) EXPORT_FILE=$(3) VIEW_SPEF=$(VIEWS)/$(LEVEL)_$(1).spef \
+	$(TIMER_RUN) flow/export_sdc.tcl \
 	> $(basename $(3)).log 2>&1 || { tail -n 20 $(basename $(3)).log >&2; rm -f $(3); exit 1; }; \
 	grep '^export-sdc' $(basename $(3)).log
 
-$(VIEWS)/$(LEVEL)_func_%.sdc: $(BUILD)/stamps/views.sha flow/export_sdc.tcl
+$(VIEWS)/$(LEVEL)_func_%.sdc: $(BUILD)/stamps/views.sha flow/export_sdc.tcl $(VIEWS)/$(LEVEL)_%.spef
 	mkdir -p $(VIEWS)
 	$(call EXPORT_SDC_RUN,$*,$(FUNC_SDC),$@)
 
-$(VIEWS)/$(LEVEL)_shift_%.sdc: $(BUILD)/stamps/views.sha flow/export_sdc.tcl
+$(VIEWS)/$(LEVEL)_shift_%.sdc: $(BUILD)/stamps/views.sha flow/export_sdc.tcl $(VIEWS)/$(LEVEL)_%.spef
 	mkdir -p $(VIEWS)
 	$(call EXPORT_SDC_RUN,$*,$(SHIFT_SDC),$@)
 
 $(VIEWS)/readback_func/sdc_readback.txt: $(VIEWS)/$(LEVEL)_func_slow.sdc $(VIEWS)/$(LEVEL)_func_fast.sdc \
 		scripts/sdc_readback.tcl
 	mkdir -p $(dir $@)
-	$(call sdc_readback,$(FINAL_NETLIST),$(FINAL_SPEF),$(FUNC_SDC),$(VIEWS)/$(LEVEL)_func,$(dir $@))
+	$(call sdc_readback,$(FINAL_NETLIST),$(VIEWS)/$(LEVEL)_%.spef,$(FUNC_SDC),$(VIEWS)/$(LEVEL)_func,$(dir $@))
 
 $(VIEWS)/readback_shift/sdc_readback.txt: $(VIEWS)/$(LEVEL)_shift_slow.sdc $(VIEWS)/$(LEVEL)_shift_fast.sdc \
 		scripts/sdc_readback.tcl
 	mkdir -p $(dir $@)
-	$(call sdc_readback,$(FINAL_NETLIST),$(FINAL_SPEF),$(SHIFT_SDC),$(VIEWS)/$(LEVEL)_shift,$(dir $@))
+	$(call sdc_readback,$(FINAL_NETLIST),$(VIEWS)/$(LEVEL)_%.spef,$(SHIFT_SDC),$(VIEWS)/$(LEVEL)_shift,$(dir $@))
 
 # The read-back must fail on copies of the func export that lack the bound on
-# the req crossing or the ring clock.
+# the req crossing or the ring clock, and on a copy of the shift export that
+# lacks the bound into u_ring_active_sync, which the general bound on
+# ring_rst_n hides from the slacks.
 .PHONY: views-readback-bad
-views-readback-bad: $(VIEWS)/$(LEVEL)_func_slow.sdc $(VIEWS)/$(LEVEL)_func_fast.sdc scripts/sdc_readback.tcl \
-		tests/cases/sdc_drop.py
-	$(call sdc_readback_bad,$(FINAL_NETLIST),$(FINAL_SPEF),$(FUNC_SDC),$(VIEWS)/$(LEVEL)_func,$(VIEWS)/readback_bad)
+views-readback-bad: $(foreach mode,func shift,$(VIEWS)/$(LEVEL)_$(mode)_slow.sdc $(VIEWS)/$(LEVEL)_$(mode)_fast.sdc) \
+		scripts/sdc_readback.tcl tests/cases/sdc_drop.py
+	$(call sdc_readback_bad,$(FINAL_NETLIST),$(VIEWS)/$(LEVEL)_%.spef,$(FUNC_SDC),$(VIEWS)/$(LEVEL)_func,$(VIEWS)/readback_bad)
+	$(call sdc_readback_unnamed,$(FINAL_NETLIST),$(VIEWS)/$(LEVEL)_%.spef,$(SHIFT_SDC),$(VIEWS)/$(LEVEL)_shift,$(VIEWS)/readback_bad)
 
-# Liberty model of each corner against the flat timing of the routed block
+# Liberty model of each mode and corner against the flat timing of the
+# routed block in the same mode
 MODEL_COMPARE := $(VIEWS)/model_compare.txt
+COMPARE_RUN    = $(call model_env,$(1)) MODEL_NAME=$(LEVEL)_$(1) MODEL_LIB=$(2) COMPARE_TABLE=$(3) \
+	$(TIMER_RUN) scripts/compare_model.tcl
 
 .PHONY: model-compare
 model-compare: $(MODEL_COMPARE)
 
-$(VIEWS)/model_compare_%.txt: $(VIEWS)/$(LEVEL)_%.lib scripts/compare_model.tcl $(FINAL_NETLIST) $(FINAL_SPEF) \
+$(VIEWS)/model_compare_%.txt: $(VIEWS)/$(LEVEL)_%.lib scripts/compare_model.tcl $(FINAL_NETLIST) $(VIEW_SPEFS) \
 		$(CONSTRAINT_FILES)
-	MODEL_CORNER=$* MODEL_LIB=$< COMPARE_TABLE=$@ $(if $(PIN_CPUS),taskset -c $(PIN_CPUS)) timeout $(VIEWS_LIMIT) \
-		sta -no_init -no_splash -threads $(THREADS) -exit scripts/compare_model.tcl > $(VIEWS)/model_compare_$*.log 2>&1 \
+	$(call COMPARE_RUN,$*,$<,$@) > $(VIEWS)/model_compare_$*.log 2>&1 \
 		|| { grep '^model-compare' $(VIEWS)/model_compare_$*.log >&2; rm -f $@; exit 1; }
+	grep '^model-compare: PASS' $(VIEWS)/model_compare_$*.log
 
-$(MODEL_COMPARE): $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/model_compare_$(corner).txt)
+$(MODEL_COMPARE): $(foreach stem,$(MODEL_STEMS),$(VIEWS)/model_compare_$(stem).txt)
 	cat $^ > $@
 	cat $@
 
-# The comparison must fail on a model whose m_result_tvalid delays are 3 ps
-# short at the slow corner, which makes that arc optimistic.
-.PHONY: model-compare-bad
-model-compare-bad: $(VIEWS)/$(LEVEL)_slow.lib scripts/compare_model.tcl tests/cases/model_optimistic.py
-	mkdir -p $(VIEWS)/bad
-	python3 tests/cases/model_optimistic.py $< $(VIEWS)/bad/$(LEVEL)_slow.lib m_result_tvalid 3
-	scripts/verdict.sh --bad model-compare $(VIEWS)/bad/model_compare.log \
-		"MODEL_CORNER=slow MODEL_LIB=$(VIEWS)/bad/$(LEVEL)_slow.lib COMPARE_TABLE=$(VIEWS)/bad/model_compare.txt \
-		sta -no_init -no_splash -threads $(THREADS) -exit scripts/compare_model.tcl"
-	grep -q '^model-compare: the model is .* optimistic in result out max at m_result_tvalid' $(VIEWS)/bad/model_compare.log
+# The comparison must fail on a copy of each mode's slow model in which one
+# output's clock-to-output tables are lowered until its latest output is 3 ps
+# optimistic: m_result_tvalid in func and scan_out[0] in shift. The lowering
+# is taken from the comparison of the model itself, so that it holds at every
+# level.
+define model_compare_bad
+mkdir -p $(VIEWS)/bad
+python3 tests/cases/model_optimistic.py $(VIEWS)/$(LEVEL)_$(1).lib $(VIEWS)/bad/$(LEVEL)_$(1).lib '$(2)' 3 \
+	$(VIEWS)/model_compare_$(1).log
+scripts/verdict.sh --bad model-compare $(VIEWS)/bad/model_compare_$(1).log \
+	"$(call COMPARE_RUN,$(1),$(VIEWS)/bad/$(LEVEL)_$(1).lib,$(VIEWS)/bad/model_compare_$(1).txt)"
+grep -F 'optimistic in $(3) out max at $(2),' $(VIEWS)/bad/model_compare_$(1).log
+endef
 
-# The comparison must fail on the model as the timer wrote it, from an ideal
-# edge at each pin, where a port's wire is long (the speed grade's
-# s_build_tdata[23]).
-.PHONY: model-compare-raw-bad
-model-compare-raw-bad: $(VIEWS)/raw/$(LEVEL)_slow.lib scripts/compare_model.tcl
-	mkdir -p $(VIEWS)/raw
-	scripts/verdict.sh --bad model-compare $(VIEWS)/raw/model_compare.log \
-		"MODEL_CORNER=slow MODEL_LIB=$< COMPARE_TABLE=$(VIEWS)/raw/model_compare.txt \
-		sta -no_init -no_splash -threads $(THREADS) -exit scripts/compare_model.tcl"
-	grep '^model-compare: the model is .* optimistic' $(VIEWS)/raw/model_compare.log
+.PHONY: model-compare-bad
+model-compare-bad: $(VIEWS)/model_compare_slow.txt $(VIEWS)/model_compare_shift_slow.txt scripts/compare_model.tcl \
+		tests/cases/model_optimistic.py
+	$(call model_compare_bad,slow,m_result_tvalid,result)
+	$(call model_compare_bad,shift_slow,scan_out[0],scan)

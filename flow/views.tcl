@@ -104,8 +104,18 @@ switch $::env(VIEW) {
     puts "views: abstract with all $reserved reserved M7 tracks blocked and $free other tracks open"
   }
 
+  parasitics {
+    read_db $::env(FINAL_DB)
+    source $::env(KIT_RC)
+    extract_parasitics -ext_model_file $::env(KIT_RCX)
+    write_spef $views/$::env(LEVEL)_$::env(VIEW_CORNER).spef
+    puts "views: parasitics of the $::env(VIEW_CORNER) corner"
+  }
+
   timing {
+    set mode $::env(VIEW_MODE)
     set corner $::env(VIEW_CORNER)
+    set stem [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
     set libs [dict get [dict create slow $::env(SLOW_LIBS) typical $::env(TYPICAL_LIBS) fast $::env(FAST_LIBS)] $corner]
     foreach lib $libs {
       read_liberty $lib
@@ -114,10 +124,10 @@ switch $::env(VIEW) {
 
     # The model is timed from constraints without set_driving_cell, which
     # names a slow-corner cell and would count its delay into every arc.
-    set model_sdc $views/model_$corner
+    set model_sdc $views/model_$stem
     file mkdir $model_sdc
     set dropped 0
-    foreach source [glob [file dirname $::env(FLOW_SDC)]/*.sdc] {
+    foreach source [glob [file dirname $::env(VIEW_SDC)]/*.sdc] {
       set input [open $source]
       set lines [split [read $input] "\n"]
       close $input
@@ -136,17 +146,14 @@ switch $::env(VIEW) {
       error "views: the constraints hold no set_driving_cell line to leave out"
     }
 
-    source $::env(KIT_RC)
-    extract_parasitics -ext_model_file $::env(KIT_RCX)
-    write_spef $views/$::env(LEVEL)_$corner.spef
-    read_spef $views/$::env(LEVEL)_$corner.spef
+    read_spef $::env(VIEW_SPEF)
     set ::clock_tree_built 1
-    read_sdc $model_sdc/[file tail $::env(FLOW_SDC)]
+    read_sdc $model_sdc/[file tail $::env(VIEW_SDC)]
     set_propagated_clock [all_clocks]
     # Outputs of gates with an input held constant take the slews that the
     # sign-off timer gives them (flow/constant_slews.tcl), since this timer
     # leaves the constant inputs' arcs out of a gate's output slew.
-    set slews $views/constant_slews_$corner.tcl
+    set slews $views/constant_slews_$stem.tcl
     if {![file readable $slews]} {
       error "views: no slews behind constant inputs at $slews"
     }
@@ -155,21 +162,8 @@ switch $::env(VIEW) {
     # gives the arcs that this makes optimistic the difference to flat timing
     # behind the constraints' driver.
     file mkdir $views/raw
-    write_timing_model -library_name $::env(LEVEL)_$corner -cell_name isernia $views/raw/$::env(LEVEL)_$corner.lib
-    puts "views: timing model from ideal edges and parasitics of the $corner corner"
-  }
-
-  constraints {
-    foreach lib $::env(SLOW_LIBS) {
-      read_liberty $lib
-    }
-    read_db $::env(FINAL_DB)
-    read_spef $::env(FINAL_SPEF)
-    set ::clock_tree_built 1
-    read_sdc $::env(VIEW_SDC)
-    set_propagated_clock [all_clocks]
-    write_sdc $views/$::env(LEVEL)_$::env(VIEW_MODE).sdc
-    puts "views: constraints of the $::env(VIEW_MODE) mode"
+    write_timing_model -library_name $::env(LEVEL)_$stem -cell_name isernia $views/raw/$::env(LEVEL)_$stem.lib
+    puts "views: timing model of the $mode mode from ideal edges and parasitics of the $corner corner"
   }
 
   default {

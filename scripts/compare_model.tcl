@@ -198,6 +198,37 @@ proc model_figure {library pin types clock point_rise point_fall worst} {
   return $figure
 }
 
+# worst value of the combinational arcs of one pin from one input, read at
+# the input's slew of the edge that causes each output edge
+proc combinational_figure {library pin source slews capacitance worst} {
+  set figure ""
+  foreach timing [timings $library $pin] {
+    if {![string match combinational* [field $timing timing_type]] || [field $timing related_pin] ne $source} {
+      continue
+    }
+    set sense [field $timing timing_sense]
+    foreach table [field $timing tables] {
+      set kind [lindex $table 0]
+      if {$kind ni {cell_rise cell_fall}} {
+        continue
+      }
+      set output_edge [expr {$kind eq "cell_rise" ? "rise" : "fall"}]
+      set other_edge [expr {$kind eq "cell_rise" ? "fall" : "rise"}]
+      set input_edges [dict get [dict create positive_unate [list $output_edge] negative_unate [list $other_edge]] \
+        $sense]
+      if {$sense ni {positive_unate negative_unate}} {
+        set input_edges {rise fall}
+      }
+      foreach input_edge $input_edges {
+        set point [dict create input_net_transition [dict get $slews $input_edge] total_output_net_capacitance $capacitance]
+        set value [table_value $library $table $point]
+        set figure [expr {$figure eq "" ? $value : [tcl::mathfunc::$worst $figure $value]}]
+      }
+    }
+  }
+  return $figure
+}
+
 # bus bits in ranges, as in s_build_tdata[80..127]
 proc port_ranges {ports} {
   set ranges {}
@@ -252,11 +283,12 @@ proc clock_of {port_clocks clock_pin port} {
 # the comparison fails; every optimism above zero is printed.
 set tolerance 1.0
 
-set corner $::env(MODEL_CORNER)
+set mode $::env(VIEW_MODE)
+set corner $::env(VIEW_CORNER)
 set model_file $::env(MODEL_LIB)
 set library [read_model $model_file]
-if {[dict get $library name] ne "$::env(LEVEL)_$corner"} {
-  fail "$model_file holds library '[dict get $library name]', not the model of the $corner corner"
+if {[dict get $library name] ne $::env(MODEL_NAME)} {
+  fail "$model_file holds library '[dict get $library name]', not $::env(MODEL_NAME), the $mode model of the $corner corner"
 }
 
 # flat block
@@ -266,7 +298,7 @@ foreach library_file $libraries {
 }
 read_verilog $::env(FINAL_NETLIST)
 link_design isernia
-read_spef $::env(FINAL_SPEF)
+read_spef $::env(VIEW_SPEF)
 
 # The model's delay arcs carry no derate, and a timer that reads the model
 # applies the cell derate of the constraints to them. The derates are taken
@@ -288,7 +320,7 @@ proc keep_derate {command operation} {
 }
 trace add execution set_timing_derate enter keep_derate
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_sdc $::env(VIEW_SDC)
 trace remove execution set_timing_derate enter keep_derate
 set_propagated_clock [all_clocks]
 suppress_msg 1010
@@ -331,6 +363,8 @@ set notes {}
 set failures {}
 set tag_pattern {^\S+ \S+ [v^](min|max) (\S+) ([v^]) (.*)$}
 
+# Figures are kept for each port and clock pin, since an input can be timed
+# against both clocks (scan_en in scan shift).
 foreach {group patterns} $port_groups {
   set ports {}
   foreach port [get_ports -quiet $patterns] {
@@ -350,11 +384,17 @@ foreach {group patterns} $port_groups {
     if {[get_property [get_ports $port] direction] eq "input"} {
       # setup and hold requirements of the block, leaving out the clock
       # uncertainty, which the model does not carry either
+      set flat_figures {}
+      set bounded {}
       foreach path_end [find_timing_paths -from [get_ports $port] -path_delay min_max] {
         set side [$path_end min_max]
         set check [expr {$side eq "max" ? "setup" : "hold"}]
         if {[$path_end is_path_delay]} {
-          dict set figures $group $check $port flat bound
+          dict set bounded $check 1
+          continue
+        }
+        # a path straight to a timed output is compared at the output
+        if {[$path_end is_output_delay]} {
           continue
         }
         if {![$path_end is_check]} {
@@ -372,50 +412,67 @@ foreach {group patterns} $port_groups {
         set margin [time_ui [$path_end margin]]
         set flat [expr {$side eq "max" ? $data_delay - $latency + $margin : $latency - $data_delay + $margin}]
         set estimate [on_macro [lmap point $points {get_property $point pin}]]
-        dict set figures $group $check $port [dict create flat $flat clock $clock estimate $estimate]
+        if {![dict exists $flat_figures $check $clock] || $flat > [dict get $flat_figures $check $clock flat]} {
+          dict set flat_figures $check $clock [dict create flat $flat estimate $estimate]
+        }
       }
 
       # the model's constraint tables at the slews of the block's ports
+      set timed 0
       foreach check {setup hold} side {max min} capture {min max} types {{setup_rising recovery_rising} {hold_rising removal_rising}} {
-        set clock ""
-        if {[dict exists $figures $group $check $port clock]} {
-          set clock [dict get $figures $group $check $port clock]
-        } else {
-          foreach timing [timings $library $port] {
-            if {[field $timing timing_type] in $types} {
-              set clock [clock_of $port_clocks [field $timing related_pin] $port]
+        set clocks [expr {[dict exists $flat_figures $check] ? [dict keys [dict get $flat_figures $check]] : {}}]
+        foreach timing [timings $library $port] {
+          if {[field $timing timing_type] in $types} {
+            set clock [clock_of $port_clocks [field $timing related_pin] $port]
+            if {$clock ni $clocks} {
+              lappend clocks $clock
             }
           }
         }
-        if {$clock eq ""} {
-          continue
+        foreach clock $clocks {
+          set clock_pin [dict get $clock_pins $clock source]
+          set clock_slew [port_slew $clock_pin rise $capture]
+          set point_rise [dict create related_pin_transition $clock_slew constrained_pin_transition [port_slew $port rise $side]]
+          set point_fall [dict create related_pin_transition $clock_slew constrained_pin_transition [port_slew $port fall $side]]
+          set model [model_figure $library $port $types $clock_pin $point_rise $point_fall max]
+          set key [list $port $clock_pin]
+          set figure [dict create]
+          if {$model ne ""} {
+            dict set figure model $model
+          }
+          if {[dict exists $flat_figures $check $clock]} {
+            set figure [dict merge $figure [dict get $flat_figures $check $clock]]
+            if {$model eq ""} {
+              lappend failures "$port has a $check check against $clock_pin in the block and no $check arc in the model"
+            }
+          } elseif {[dict exists $bounded $check]} {
+            dict set figure flat bound
+          } else {
+            dict lappend notes "$check arc in the model, not timed in the block" $port
+          }
+          dict set figures $group $check $key $figure
+          set timed 1
         }
-        set clock_pin [dict get $clock_pins $clock source]
-        set clock_slew [port_slew $clock_pin rise $capture]
-        set point_rise [dict create related_pin_transition $clock_slew constrained_pin_transition [port_slew $port rise $side]]
-        set point_fall [dict create related_pin_transition $clock_slew constrained_pin_transition [port_slew $port fall $side]]
-        set model [model_figure $library $port $types $clock_pin $point_rise $point_fall max]
-        if {$model ne ""} {
-          dict set figures $group $check $port model $model
-        }
-        set timed [dict exists $figures $group $check $port flat]
-        if {$timed && $model eq ""} {
-          lappend failures "$port has a $check check in the block and no $check arc in the model"
-        } elseif {!$timed && $model ne ""} {
-          dict lappend notes "$check arc in the model, not timed in the block" $port
+        if {[llength $clocks] == 0 && [dict exists $bounded $check]} {
+          dict set figures $group $check [list $port -] [dict create flat bound]
+          set timed 1
         }
       }
-      if {![dict exists $figures $group setup $port] && ![dict exists $figures $group hold $port]} {
+      if {!$timed} {
         dict lappend notes "no arc in the model, not timed in the block" $port
       }
       continue
     }
 
     # Output times are read from the arrivals at the port, so that an output
-    # that the constraints leave untimed still gets its figures.
+    # that the constraints leave untimed still gets its figures. A path from
+    # an input with no register between (a reset through the bypass of scan
+    # shift) is timed from the pin behind that input, as its combinational
+    # arc in the model is.
     set constrained [expr {[llength [find_timing_paths -to [get_ports $port] -path_delay min_max]] > 0}]
     set vertex [lindex [[sta::get_port_pin_error port [get_ports $port]] vertices] 0]
     set arrivals {}
+    set through {}
     foreach rise_fall {rise fall} {
       foreach side {min max} {
         set iterator [$vertex path_iterator $rise_fall $side]
@@ -424,8 +481,23 @@ foreach {group patterns} $port_groups {
           if {![regexp $tag_pattern [$path tag] all tag_side clock edge rest]} {
             fail "the timer's path tag '[$path tag]' at $port can't be read"
           }
-          if {[regexp {(^| )input } $rest]} {
-            lappend failures "$port is reached from an input port with no register between, which the model has no arc for"
+          set start [$path start_path]
+          if {[[$start pin] is_top_level_port]} {
+            set source [get_full_name [$start pin]]
+            if {[dict exists $port_clocks $source]} {
+              fail "$port is reached from the clock pin $source as data, which the comparison does not cover"
+            }
+            set load [lindex [$path pins] end-1]
+            set source_edge [expr {[$start edge] eq "^" ? "rise" : "fall"}]
+            set load_path [sta::vertex_worst_arrival_path_rf [lindex [$load vertices] 0] $source_edge $side]
+            if {$load_path eq "NULL" || $load_path eq ""} {
+              fail "no arrival at [get_full_name $load] behind $source"
+            }
+            set time [expr {[time_ui [$path arrival]] - [time_ui [$load_path arrival]]}]
+            if {![dict exists $through $source $side] || ($side eq "max" && $time > [dict get $through $source $side]) \
+                || ($side eq "min" && $time < [dict get $through $source $side])} {
+              dict set through $source $side $time
+            }
             continue
           }
           if {$edge ne "^" || ![dict exists $clock_pins $clock]} {
@@ -453,7 +525,14 @@ foreach {group patterns} $port_groups {
     }
     set capacitance [expr {$capacitance + $load}]
     set clocks [dict keys $arrivals]
+    set sources [dict keys $through]
     foreach timing [timings $library $port] {
+      if {[string match combinational* [field $timing timing_type]]} {
+        if {[field $timing related_pin] ni $sources} {
+          lappend sources [field $timing related_pin]
+        }
+        continue
+      }
       set clock [clock_of $port_clocks [field $timing related_pin] $port]
       if {$clock ni $clocks} {
         lappend clocks $clock
@@ -461,42 +540,82 @@ foreach {group patterns} $port_groups {
     }
     foreach clock $clocks {
       set clock_pin [dict get $clock_pins $clock source]
+      set key [list $port $clock_pin]
       foreach side {max min} check {{out max} {out min}} derate {late early} {
         set point [dict create input_net_transition [port_slew $clock_pin rise $side] total_output_net_capacitance $capacitance]
         set model [model_figure $library $port {rising_edge} $clock_pin $point $point $side]
         if {$model ne ""} {
-          dict set figures $group $check $port model [expr {$model * [dict get $cell_derate $derate]}]
+          dict set figures $group $check $key model [expr {$model * [dict get $cell_derate $derate]}]
         }
         if {![dict exists $arrivals $clock $side]} {
           continue
         }
-        dict set figures $group $check $port flat [dict get $arrivals $clock $side time]
-        dict set figures $group $check $port estimate [dict get $arrivals $clock $side estimate]
+        dict set figures $group $check $key flat [dict get $arrivals $clock $side time]
+        dict set figures $group $check $key estimate [dict get $arrivals $clock $side estimate]
         if {!$constrained} {
-          dict set figures $group $check $port untimed 1
+          dict set figures $group $check $key untimed 1
         }
         if {$model eq ""} {
-          lappend failures "$port has a $check path in the block and no rising_edge arc in the model"
+          lappend failures "$port has a $check path from $clock_pin in the block and no rising_edge arc in the model"
         }
       }
     }
-    if {!$constrained && [llength $clocks] > 0} {
+    foreach source $sources {
+      if {[llength [get_ports -quiet $source]] != 1 || [get_property [get_ports $source] direction] ne "input"} {
+        fail "the model has a combinational arc from $source to $port, which is no input of the block"
+      }
+      set key [list $port $source]
+      foreach side {max min} check {{comb max} {comb min}} derate {late early} {
+        set slews [dict create rise [port_slew $source rise $side] fall [port_slew $source fall $side]]
+        set model [combinational_figure $library $port $source $slews $capacitance $side]
+        if {$model ne ""} {
+          dict set figures $group $check $key model [expr {$model * [dict get $cell_derate $derate]}]
+        }
+        if {![dict exists $through $source $side]} {
+          if {$model ne ""} {
+            dict lappend notes "$check arc in the model, not timed in the block" "$source to $port"
+          }
+          continue
+        }
+        dict set figures $group $check $key flat [dict get $through $source $side]
+        if {!$constrained} {
+          dict set figures $group $check $key untimed 1
+        }
+        if {$model eq ""} {
+          lappend failures "$port has a path from $source in the block and no combinational arc in the model"
+        }
+      }
+    }
+    if {!$constrained && [llength $clocks] + [llength $sources] > 0} {
       dict lappend notes "not timed by the constraints, flat figures are the arrivals" $port
     }
   }
 }
 
+# A port timed against more than one clock is shown as port:clock.
+proc shown_port {entries key} {
+  lassign $key port clock_pin
+  set clocks 0
+  foreach other [dict keys $entries] {
+    if {[lindex $other 0] eq $port} {
+      incr clocks
+    }
+  }
+  return [expr {$clocks > 1 ? "$port:$clock_pin" : $port}]
+}
+
 # per-port figures in the log, the worst of each group in the table
-puts "model-compare: $corner corner, cell derate [dict get $cell_derate late] late and [dict get $cell_derate early] early"
+puts "model-compare: $mode mode, $corner corner, cell derate [dict get $cell_derate late] late and [dict get $cell_derate early] early"
 set lines {}
-lappend lines "corner $corner: model [file tail $model_file] against the flat block, in ps"
+lappend lines "$mode mode, $corner corner: model [file tail $model_file] against the flat block, in ps"
 lappend lines [format "%-7s %-8s %5s %9s %9s %11s  %-22s %10s  %-22s %s" group check ports model flat pessimistic "at port" optimistic "at port" note]
+set worst_optimism ""
 foreach {group patterns} $port_groups {
   if {![dict exists $figures $group]} {
     fail "no port of the $group group has a figure in the model or in the block"
   }
-  dict for {check ports} [dict get $figures $group] {
-    set worst [expr {$check eq "out min" ? "min" : "max"}]
+  dict for {check entries} [dict get $figures $group] {
+    set worst [expr {$check in {{out min} {comb min}} ? "min" : "max"}]
     set model ""
     set flat ""
     set pessimism ""
@@ -504,7 +623,13 @@ foreach {group patterns} $port_groups {
     set optimism ""
     set optimism_port "-"
     set note {}
-    dict for {port figure} $ports {
+    set ports {}
+    dict for {key figure} $entries {
+      set port [lindex $key 0]
+      set clock_pin [lindex $key 1]
+      if {$port ni $ports} {
+        lappend ports $port
+      }
       set model_value [field $figure model]
       set flat_value [field $figure flat]
       if {$flat_value eq "bound"} {
@@ -517,7 +642,7 @@ foreach {group patterns} $port_groups {
       if {[field $figure estimate] eq "1"} {
         lappend note "estimate, through SRAM"
       }
-      puts [format "port %-22s %-8s model %9s flat %9s" $port $check \
+      puts [format "port %-22s %-8s %-9s model %9s flat %9s" $port $check $clock_pin \
         [expr {$model_value eq "" ? "-" : [format %.2f $model_value]}] \
         [expr {$flat_value eq "" ? "-" : [format %.2f $flat_value]}]]
       if {$model_value ne ""} {
@@ -531,14 +656,14 @@ foreach {group patterns} $port_groups {
         # input, or gives an output later at its latest or earlier at its
         # earliest than the flat block does.
         set difference [expr {$model_value - $flat_value}]
-        set optimistic [expr {$check eq "out min" ? $difference : -$difference}]
+        set optimistic [expr {$worst eq "min" ? $difference : -$difference}]
         if {$optimism eq "" || $optimistic > $optimism} {
           set optimism $optimistic
-          set optimism_port $port
+          set optimism_port [shown_port $entries $key]
         }
         if {$pessimism eq "" || -$optimistic > $pessimism} {
           set pessimism [expr {-$optimistic}]
-          set pessimism_port $port
+          set pessimism_port [shown_port $entries $key]
         }
       }
     }
@@ -546,7 +671,10 @@ foreach {group patterns} $port_groups {
       lappend failures [format "the model is %.1f ps optimistic in %s %s at %s, beyond the tolerance of %.1f ps" \
         $optimism $group $check $optimism_port $tolerance]
     }
-    lappend lines [format "%-7s %-8s %5d %9s %9s %11s  %-22s %10s  %-22s %s" $group $check [dict size $ports] \
+    if {$optimism ne "" && ($worst_optimism eq "" || $optimism > [lindex $worst_optimism 0])} {
+      set worst_optimism [list $optimism "$group $check at $optimism_port"]
+    }
+    lappend lines [format "%-7s %-8s %5d %9s %9s %11s  %-22s %10s  %-22s %s" $group $check [llength $ports] \
       [expr {$model eq "" ? "-" : [format %.1f $model]}] \
       [expr {$flat eq "" ? "-" : [format %.1f $flat]}] \
       [expr {$pessimism eq "" ? "-" : [format %+.1f $pessimism]}] \
@@ -567,7 +695,12 @@ foreach failure $failures {
 if {[llength $failures] > 0} {
   fail "the arcs of the model and the block differ ([llength $failures] above)"
 }
+if {$worst_optimism eq ""} {
+  fail "no arc of the model was compared with the block"
+}
 
 set output [open $::env(COMPARE_TABLE) w]
 puts $output [join $lines "\n"]
 close $output
+puts [format "model-compare: PASS, the %s model at %s is at most %+.2f ps optimistic (%s), tolerance %.1f ps" \
+  $mode $corner [lindex $worst_optimism 0] [lindex $worst_optimism 1] $tolerance]

@@ -12,6 +12,7 @@ proc setting {name} {
 
 set step [setting READBACK_STEP]
 set folder [setting READBACK_DIR]
+set crossings [setting READBACK_CROSSINGS]
 file mkdir $folder
 
 # Exact equality is expected, since both sides are timed by one timer on the
@@ -97,6 +98,56 @@ if {$step in {own exported}} {
   dict for {clock pin} $references {
     lappend lines [list reference $clock $pin]
   }
+  # Crossings into synchronizers
+  # The bound into u_ring_active_sync repeats the general bound on
+  # ring_rst_n, so the slacks stay the same without it. The exported file is
+  # therefore also read for the bounds that name each first stage.
+  foreach name $crossings {
+    set stage [get_pins -quiet $name.meta*/D]
+    if {[llength $stage] == 0} {
+      fail "the netlist has no first stage $name.meta* of a synchronizer"
+    }
+    set worst "-"
+    set kinds {}
+    foreach path_end [find_timing_paths -to $stage -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+      set slack [sta::time_sta_ui [$path_end slack]]
+      if {![string is double -strict $slack]} {
+        fail "slack '$slack' into $name at $corner is no number"
+      }
+      if {$worst eq "-" || $slack < $worst} {
+        set worst $slack
+      }
+      lappend kinds [expr {[$path_end is_path_delay] ? "bound" : "check"}]
+    }
+    lappend lines [list crossing $name $worst [join [lsort -unique $kinds] ,]]
+  }
+  if {$step eq "exported"} {
+    set input [open $constraints]
+    set commands {}
+    set command ""
+    foreach line [split [read $input] "\n"] {
+      append command [string trimright $line "\\"] " "
+      if {![string match {*\\} $line]} {
+        lappend commands $command
+        set command ""
+      }
+    }
+    close $input
+    foreach command $commands {
+      if {[regexp {^set_max_delay\s.*-to\s+(.*\S)\s+(\S+)\s*$} $command all targets bound]} {
+        set kind max_delay
+      } elseif {[regexp {^set_false_path\s+-hold\s.*-to\s+(.*\S)\s*$} $command all targets]} {
+        set kind hold
+        set bound -
+      } else {
+        continue
+      }
+      foreach {all name} [regexp -all -inline {\{([^{}]+)\.meta[^{}]*\}} $targets] {
+        lappend lines [list named $name $kind $bound]
+      }
+    }
+  }
+
   foreach group [sta::path_group_names] {
     if {$group eq "unconstrained"} {
       continue
@@ -147,6 +198,8 @@ proc read_side {path} {
   set clocks {}
   set groups {}
   set references {}
+  set crossings {}
+  set names {}
   set ended 0
   foreach line $lines {
     if {$ended} {
@@ -185,6 +238,18 @@ proc read_side {path} {
         }
         dict set references [lindex $line 1] [lindex $line 2]
       }
+      crossing {
+        if {[llength $line] != 4 || ([lindex $line 2] ne "-" && ![string is double -strict [lindex $line 2]])} {
+          fail "[file tail $path] holds an unreadable crossing line: $line"
+        }
+        dict set crossings [lindex $line 1] [lrange $line 2 3]
+      }
+      named {
+        if {[llength $line] != 4} {
+          fail "[file tail $path] holds an unreadable named line: $line"
+        }
+        dict lappend names [lindex $line 1] [lindex $line 2] [lindex $line 3]
+      }
       end {
         set ended 1
       }
@@ -196,7 +261,7 @@ proc read_side {path} {
   if {!$ended} {
     fail "[file tail $path] has no end line"
   }
-  return [list $clocks $groups $references]
+  return [list $clocks $groups $references $crossings $names]
 }
 
 proc shown {value} {
@@ -213,9 +278,11 @@ set lines {}
 set layout "%-6s %-6s %-12s %11s %11s %11s %11s %13s %13s  %s"
 lappend lines [format $layout mode corner group "own setup" "exp setup" "own hold" "exp hold" \
   "own ends" "exp ends" note]
+set named_lines {}
 foreach corner {slow fast} {
-  lassign [read_side $folder/own_$corner.txt] own_clocks own_groups own_references
-  lassign [read_side $folder/exported_$corner.txt] exported_clocks exported_groups exported_references
+  lassign [read_side $folder/own_$corner.txt] own_clocks own_groups own_references own_crossings
+  lassign [read_side $folder/exported_$corner.txt] exported_clocks exported_groups exported_references \
+    exported_crossings exported_names
   if {[llength $own_clocks] == 0} {
     fail "the own constraints create no clock at the $corner corner"
   }
@@ -231,6 +298,47 @@ foreach corner {slow fast} {
     if {[dict exists $exported_references $clock] && [dict get $exported_references $clock] ne $pin} {
       lappend references "$clock at $corner: own $pin, exported [dict get $exported_references $clock]"
     }
+  }
+
+  # every crossing bound on both sides with the same slack, and named by
+  # a maximum delay and a hold false path in the export
+  foreach name $crossings {
+    set bounds {}
+    set kinds {}
+    set notes {}
+    foreach side {own exported} found [list $own_crossings $exported_crossings] {
+      if {![dict exists $found $name]} {
+        fail "the $side side at $corner holds no line for the crossing into $name"
+      }
+      lassign [dict get $found $name] slack kind
+      dict set bounds $side $slack
+      dict set kinds $side $kind
+    }
+    if {[dict get $kinds own] ne [dict get $kinds exported]} {
+      lappend notes "its paths end as [dict get $kinds own] in the own and [dict get $kinds exported] in the export"
+    } elseif {"bound" ni [split [dict get $kinds own] ,]} {
+      lappend notes "no bound on its paths"
+    }
+    if {[dict get $bounds own] eq "-" || [dict get $bounds exported] eq "-"} {
+      lappend notes "no path into its first stage on one side"
+    } elseif {abs([dict get $bounds own] - [dict get $bounds exported]) > $tolerance} {
+      lappend notes [format "slack differs by %+.3f ps" [expr {[dict get $bounds exported] - [dict get $bounds own]}]]
+    }
+    set named [expr {[dict exists $exported_names $name] ? [dict get $exported_names $name] : {}}]
+    set max_delay [lsearch -inline -all -index 0 [lmap {kind bound} $named {list $kind $bound}] max_delay]
+    if {[llength $max_delay] == 0} {
+      lappend notes "the export names no set_max_delay into its first stage"
+    }
+    if {"hold" ni [lmap {kind bound} $named {set kind}]} {
+      lappend notes "the export names no hold false path into its first stage"
+    }
+    foreach note $notes {
+      lappend failures "$name at $corner: $note"
+    }
+    lappend named_lines [format "%-6s %-6s crossing into %-20s %11s %11s  max delay %s%s" $mode $corner $name \
+      [shown [dict get $bounds own]] [shown [dict get $bounds exported]] \
+      [expr {[llength $max_delay] ? [join [lmap entry $max_delay {lindex $entry 1}] /] : "-"}] \
+      [expr {[llength $notes] ? ", [join $notes {, }]" : ""}]]
   }
 
   foreach group [lsort -unique [concat [dict keys $own_groups] [dict keys $exported_groups]]] {
@@ -270,6 +378,7 @@ foreach corner {slow fast} {
   }
 }
 
+lappend lines "" [format "%-6s %-6s %-34s %11s %11s" mode corner "bounded crossing" "own slack" "exp slack"] {*}$named_lines
 set table [join $lines "\n"]
 puts $table
 foreach reference $references {
@@ -293,4 +402,4 @@ foreach failure $failures {
 if {[llength $failures] > 0} {
   fail "the exported $mode constraints time differently from the own ([llength $failures] above, tolerance $tolerance ps)"
 }
-puts "sdc-readback: PASS, the exported $mode constraints give the own worst setup and hold slack and endpoints in every group at both corners"
+puts "sdc-readback: PASS, the exported $mode constraints give the own worst setup and hold slack and endpoints in every group, and name every bounded crossing ([join $crossings {, }]), at both corners"
