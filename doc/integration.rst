@@ -53,11 +53,18 @@ The Makefile builds the views from a clean checkout of the repository with
 Timing model
 ------------
 
-The Liberty model of each corner is written in a session of its own from the
-routed block and its extracted parasitics, under the ``func`` constraints
-without ``set_driving_cell``. SS is 0.63 V and 100 C, TT 0.70 V and 25 C, and
-FF 0.77 V and 0 C. The model covers the ``func`` mode only, in which scan is
-held off, so ``scan_in``, ``scan_en`` and ``test_mode`` have no arc.
+The block has a Liberty model for each mode and corner, each written in a
+session of its own from the routed block and the parasitics of the hand-off
+SPEF, under that mode's constraints without ``set_driving_cell``. SS is
+0.63 V and 100 C, TT 0.70 V and 25 C, and FF 0.77 V and 0 C. The ``func``
+model (``isernia_slow.lib``, ``isernia_typical.lib``, ``isernia_fast.lib``)
+is the mission-mode view, in which scan is held off, so ``scan_in``,
+``scan_en`` and ``test_mode`` have no arc. The ``shift`` model
+(``isernia_shift_slow.lib`` and so on) serves the chip's scan timing and is
+described under Scan shift model below. Every timing of the views, the flat
+comparison included, reads the SPEF that the views step extracts from the
+final database, because the layout's own final SPEF is extracted within the
+finishing session and need not match it.
 
 The model assumes what the block's own constraints assume at its pins: each
 input driven by a BUFx2_ASAP7_75t_R from an ideal edge, and each output
@@ -119,9 +126,10 @@ A chip that drives a pin with another cell, or through a long wire of its
 own, should time the pin's wire from the block's SPEF, since no Liberty arc
 can follow the driver's strength into the block.
 
-``make model-compare`` compares each corner's model with the flat timing of
-the routed block. It reads the final netlist and parasitics, times the block
-with the ``func`` constraints, and reads the model's tables at the slews and
+``make model-compare`` compares each mode's model at each corner with the
+flat timing of the routed block in the same mode. It reads the final netlist
+and the hand-off SPEF, times the block with the mode's constraints, and reads
+the model's tables at the slews and
 loads that the flat block has at its pins. Every figure is taken between the
 pins of the block, after the input drivers, and leaves out the clock
 uncertainty. A setup or hold figure is the time before or after the rising
@@ -136,8 +144,8 @@ or earlier at its earliest than the flat block. The largest pessimism and
 the worst optimism are taken over the three corners, and a negative
 optimism means that every port of the group is pessimistic by at least that
 much. The comparison fails on optimism beyond 1.0 ps. The figures below are
-those of release 1.2's change of ``isernia`` (build/change/views), in ps,
-from run 23 (runs/13_port_wires.rst).
+those of the ``func`` model of release 1.4 at ``isernia``, in ps, from run 23
+(runs/13_port_wires.rst).
 
 .. list-table::
    :header-rows: 1
@@ -345,6 +353,50 @@ load of those four ports into the others' arcs and gave clock-to-output
 delays up to 409 ps slower than the flat block at SS. Every output now has a
 port buffer of its own, which removed the difference.
 
+Scan shift model
+~~~~~~~~~~~~~~~~
+
+The ``shift`` model is written under the ``shift`` constraints, with
+``test_mode`` held at 1 and ``scan_en`` free, and both clocks at 100 MHz. It
+is corrected for the port wires like the ``func`` model and compared with the
+flat block in ``shift`` mode at SS, TT and FF against the same tolerance of
+1.0 ps. Its arcs are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Ports
+     - Arcs
+   * - ``scan_in[0]`` to ``scan_in[6]``, ``scan_out[0]`` to ``scan_out[6]``
+     - Setup and hold, and clock-to-output, on ``clk``
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - Setup and hold, and clock-to-output, on ``ring_clk``
+   * - ``scan_en``
+     - Setup and hold on both ``clk`` and ``ring_clk``, compared clock by
+       clock
+   * - Ring ports
+     - Setup and hold, and clock-to-output, on ``ring_clk``
+   * - ``rst_n``, ``ring_rst_n``
+     - A setup arc in place of the block's 6 ns bound, as in ``func``
+   * - ``m_result_tvalid``, ``s_probe_tready``
+     - A combinational arc from ``rst_n`` through the reset bypass, beside
+       their clock-to-output arcs
+   * - Stream inputs, ``test_mode``
+     - None. The tester holds the stream ports still during shift, and
+       ``test_mode`` is a constant
+
+The stream outputs keep their clock-to-output arcs, although the ``shift``
+constraints do not time them. Their flat figures are the arrivals at the
+port. The combinational arcs from ``rst_n`` are compared for the latest
+output only, since the block's constraints take hold from the resets out of
+timing.
+
+``make model-compare-bad`` lowers the clock-to-output tables of
+``m_result_tvalid`` in a copy of the ``func`` model at SS, and those of
+``scan_out[0]`` in a copy of the ``shift`` model, until each is 3 ps
+optimistic against the block, and the comparison must fail on both.
+
 Exported constraints
 --------------------
 
@@ -365,14 +417,22 @@ block and its SPEF, beside the level's own constraints of that mode, one
 session for each side, mode and corner (scripts/sdc_readback.tcl). It fails
 unless the worst setup and hold slack of every path group, each clock and
 the group of the maximum-delay bounds, agree within 0.01 ps, and the number
-of endpoints in each group is the same. A copy of the export without the
-bound on the ``u_ring.u_req_sync`` crossing and a copy without ``ring_clk``
-each fail it (``make change-views-readback-bad``, a step of ``make signoff``).
+of endpoints in each group is the same.
 
-Release 1.2's change is exported with its own constraints in both modes, so
-the exported constraints of ``isernia`` and ``isernia_1200`` name the ring
-reset synchronizer's crossing into ``u_ring_active_sync``, as those of
-``isernia_compact`` do.
+The read-back also holds the first stage of each synchronizer
+(``u_ring_active_sync``, ``u_ring.u_req_sync`` and ``u_ring.u_ack_sync``) to
+the same slack on both sides, and fails unless the exported file names it in
+a ``set_max_delay`` and in a ``set_false_path -hold``. The bound on the
+crossing from ``ring_rst_n`` into ``u_ring_active_sync`` stands in the
+constraints common to both modes, so the exports of ``func`` and ``shift``
+both name it. The bound has the same value as the general bound on every
+path from ``ring_rst_n``, so a file that lost it would still give the same
+slacks, and only the names show it.
+
+``make views-readback-bad`` runs the read-back on three damaged copies of
+the exports, and it must fail on each: a ``func`` copy without the bound on
+the ``u_ring.u_req_sync`` crossing, a ``func`` copy without ``ring_clk``, and
+a ``shift`` copy without the bound into ``u_ring_active_sync``.
 
 Pins
 ----
@@ -400,6 +460,25 @@ M4, whose tracks run east and west, and the south-edge pins use M5.
    * - Whole block
      - M7
      - ``VDD`` and ``VSS``
+
+Every signal pin of each level stands where release 1.4 placed it, because
+the chip has placed the block by those positions. The level's table in
+flow/pins gives the die and the core, then the layer and box of each signal
+port in µm. The tables were written by scripts/pin_table.py from release
+1.4's routed DEFs and are committed, and ``make pin-tables PIN_SOURCE=FOLDER``
+writes them again from such DEFs. The floorplan places every pin as fixed
+from the table and stops if the block's die or core differs from it.
+
+At sign-off the frozen check of the sign-off configuration, kept to pins and
+outline, compares the routed block with the table, which ``make pins-start``
+writes as a DEF. scripts/pin_compare.py compares the placed DEF in CI, and the
+routed DEF and the abstract in ``make signoff``, with the same table. Every
+signal pin must lie on the same layer with the same box, no other signal pin
+may exist, and the die, the core and the abstract's size must be equal, with
+the abstract's boxes taken from its lower left corner. The comparison is seen
+to fail on copies of the real files with one M4 pin of the east edge or one
+M5 pin of the south edge moved by one track (0.048 µm), with the die widened
+by one site, and with the top row of the core dropped.
 
 Neighbours
 ----------
@@ -450,34 +529,53 @@ delay included, because the budgets above count from the mean clock
 arrival at the block's port registers.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low, and each is
-synchronized inside the block. Their minimum lengths, and what each reset
-alone does, are given in doc/interface.rst. No reset or clock leaves the
-block.
+synchronized inside the block. Their minimum lengths, what each reset alone
+does, and the window in which a reset counts as alone are given in
+doc/interface.rst. Both pins low together must overlap by two ``clk`` cycles
+in mission mode and by four in test mode, where the core reset synchronizer
+is bypassed and the ring reset synchronizer into ``clk`` is not. No reset or
+clock leaves the block.
 
 Scan
 ----
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 30 30
+   :widths: 14 14 24 24 24
 
-   * - Chains
+   * - Chain
      - Clock
      - Input
      - Output
-   * - 0 to 6
+     - Length in release 2.0 (all three levels)
+   * - 0, 1, 3, 5
      - ``clk``
-     - ``scan_in[0]`` to ``scan_in[6]``
-     - ``scan_out[0]`` to ``scan_out[6]``
+     - ``scan_in[i]``
+     - ``scan_out[i]``
+     - 1,231
+   * - 2, 4, 6
+     - ``clk``
+     - ``scan_in[i]``
+     - ``scan_out[i]``
+     - 1,232
    * - 7
      - ``ring_clk``
      - ``scan_in[7]``
      - ``scan_out[7]``
+     - 369
+
+The chains hold 8,989 flip-flops at every level. In release 1.4 ``isernia``
+and ``isernia_1200`` held 8,987, because the two flip-flops of
+``u_ring_active_sync`` were on no chain. They are now on a ``clk`` chain at
+every level, the first stage shifting into the second (chain 2 at
+``isernia``, 3 at ``isernia_1200`` and 4 at ``isernia_compact``), so the
+tester's chain lengths change at the two full-size levels. The chain of each
+flip-flop is listed in the layout's scan report (layout/reports/scan_chains.txt).
 
 Shift runs at 100 MHz on both clocks, with ``test_mode`` at 1 throughout the
-test and ``scan_en`` high while shifting. ``test_mode`` bypasses the reset
-synchronizers. After test, both domains are reset with ``test_mode`` at 0
-before mission use. The chain lengths are reported with the netlist.
+test and ``scan_en`` high while shifting. ``test_mode`` bypasses the two
+domain reset synchronizers and no other synchronizer. After test, both
+domains are reset with ``test_mode`` at 0 before mission use.
 
 Power
 -----
