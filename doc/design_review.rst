@@ -16,7 +16,9 @@ reader given the requirements, the change's plan and the released block
 (RTL, documents and netlists, read only). CD1 to CD4 come from a review of
 the compact derivative's plan (doc/specification.rst, section Compact
 derivative isernia_compact) against the requirements and release 1.2's
-released layout.
+released layout. RS1 to RS7 come from a review of the full-layer respin,
+release 2.0 (doc/specification.rst, section Full-layer respin, release 2.0),
+by a reader given the requirements and that change.
 Each row gives the failing case, its
 severity, the fix or the reason for none, and the run that covers it. Bench
 runs are named by their ``+test`` argument, and layout runs are recorded in
@@ -510,3 +512,109 @@ runs/. A row is closed once its covering run has passed; the status names the ru
        from one seed; the plan's text says so.
      - none needed: the locked bench reports the rates
      - closed (text only)
+   * - RS1
+     - A ``test_mode`` bypass of ``u_ring_active_sync`` does not fit
+       ``sync_cell``, which has no bypass and is shared by the ring
+       handshake's ``u_req_sync`` and ``u_ack_sync``. A multiplexer outside
+       the wrapper leaves ``ring_rst_n`` reaching ``batch_open`` with no
+       synchronizer in the crossing check, and a ``reset_sync`` renames the
+       registers that the constraints and the crossing entry name.
+     - serious
+     - No bypass. ``u_ring_active_sync`` stays a ``sync_cell`` with its
+       register names, on a ``clk`` chain. ``test_mode`` bypasses the two
+       domain reset synchronizers only, and the crossing's bound is in the
+       common constraints of both modes.
+     - sign-off crossings and timing in both modes, the scan shift run, the
+       ``test_mode`` bench run
+     - closed (runs 34 to 36: crossings and
+       timing of both modes pass at every level, the scan-shift run passes
+       through the chain that holds the two flip-flops, and the
+       ``test_mode`` run passes)
+   * - RS2
+     - A reset alone is not defined across the crossing. If ``ring_rst_n``
+       rises less than one ``clk`` cycle before ``rst_n`` falls and either
+       synchronizer resolves an edge late, the first cycle of the core reset
+       still sees the ring reset and clears ``batch_open``, so the rest of a
+       cut batch is taken as a new batch (D5 again). The mirror case can
+       close a batch that a ring reset alone keeps open.
+     - serious
+     - A reset counts as alone only if the other pin stays high from two
+       ``clk`` cycles before it starts to two after it ends. Inside that
+       window either outcome is allowed (doc/interface.rst, section Resets).
+     - bench cases at both edges of the window with the late-resolution
+       option of RS3
+     - closed (``make check-reset-edges`` passes at both periods;
+       ``make check-reset-edges-bad`` fails on each window edge with no gap.
+       In mission mode one cycle between the pins already gives the alone
+       outcome, and in test mode, where the core reset synchronizer is
+       bypassed, the rule needs three cycles on each side and four of
+       overlap, as doc/interface.rst states)
+   * - RS3
+     - The test of the power-up overlap's second cycle cannot fail, because
+       a synchronizer never resolves late in RTL or zero-delay gate
+       simulation, so a one-cycle overlap clears ``batch_open`` as two
+       cycles do.
+     - minor
+     - A simulation-only option of the testbench holds a synchronizer's
+       first stage one extra cycle after its input changes. The overlap
+       test, the window of RS2 and the case of ``ring_rst_n`` falling just
+       before ``rst_n`` rises use it.
+     - those bench cases, each seen to fail once without the cycle or gap
+       that it covers
+     - closed (each case fails with its cycle or gap removed and
+       the late option on, and passes with the option off, which shows why
+       the option is needed)
+   * - RS4
+     - The respin does not keep the pins. The pin script placed pins after
+       a first placement and the grade copied ``isernia``'s, so a new
+       netlist moves them (a netlist of the same RTL at another period
+       moved 568 of 629 pins), and no check sees it.
+     - serious
+     - Every level places its pins fixed from a committed table of release
+       1.4's positions (flow/pins/), written from its routed DEF, and each
+       layout and abstract is compared with the table and the outline.
+     - the pin comparison at every level in sign-off and CI, seen to fail on
+       a pin moved by one track
+     - closed (the frozen check of pins and outline passes at every
+       level in runs 34 to 36, and the pin comparison of
+       the placed DEF in CI and of the routed DEF and abstract in sign-off;
+       each fails on a pin moved by one track, the die widened and the core
+       cut)
+   * - RS5
+     - At the grade the macro positions fix the channel widths, and its 51
+       overflowed global-route edges came from ``isernia``'s pins, which do
+       not follow its placement. ``isernia`` itself ended global routing
+       with 2 edges over.
+     - minor
+     - No overflow at global route at every level, spare area counted in
+       every region budget. The grade's levers are port buffers at their
+       pins, region sizes, padding and macro positions inside the outline.
+     - overflow count, region densities and congestion map of each attempt
+       (runs/14_release_2_0.rst)
+     - closed (no edge over at ``isernia`` in run 33, at the grade
+       in run 28 and at the compact level in run 30, its window band at
+       66.2% against a mean of 67.9%)
+   * - RS6
+     - The mutant rule had no outcome for a proof that ends 'not equal'.
+       The survivors differ only in unreachable states or under the ring's
+       stable-payload rule, so a register-matching check reports 'not equal'.
+     - minor
+     - 'not equal', like not run or not decided, leaves a listed survivor
+       with its counterexample, never a design change.
+     - the mutant check of the 2.0 sign-off and the survivor list in its
+       run record
+     - open as the fix rules: the same five survivors at both
+       periods, four 'not equal' and one undecided, each listed with its
+       counterexample (runs/14_release_2_0.rst)
+   * - RS7
+     - A ``test_mode`` bypass selects the pin in every capture, so scan
+       never tests the logic between the synchronizer's second stage and
+       ``batch_open``. The premise that the synchronizer is off scan held at
+       ``isernia`` and ``isernia_1200`` only.
+     - minor
+     - No bypass, as RS1. The chain report of each level says where the two
+       flip-flops are.
+     - the scan chain report of each level, scan shift at the gate level
+     - closed (chain 2 at ``isernia``, 3 at the grade, 4 at the
+       compact level, first stage into second; the compact level's two
+       flip-flops were on a chain in release 1.4 too)

@@ -30,10 +30,10 @@ The Makefile builds the views from a clean checkout of the repository with
      - Outline, signal and supply pins, obstructions on M1 to M7, and a
        routing blockage on each reserved M7 track
    * - Liberty
-     - Timing model of the block for each corner (SS, TT and FF), each
-       written in a session of its own from constraints without
-       ``set_driving_cell``, with each port's wire timed as behind the
-       constraints' driver (section Timing model)
+     - Timing model of the block for each mode (``func`` and ``shift``) and
+       corner (SS, TT and FF), each written in a session of its own from
+       constraints without ``set_driving_cell``, with each port's wire timed
+       as behind the constraints' driver (section Timing model)
    * - Netlist
      - Verilog netlist of the routed block with the scan chains stitched
    * - SPEF
@@ -818,15 +818,41 @@ cell and the model's timer drove it from an ideal edge. The model now carries
 7.08 ps more hold there at SS (6.56 and 6.39 ps at TT and FF, section Timing
 model), its worst optimism is 0.3 ps, and the grade's layout is unchanged.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new mask set of all three levels from one RTL. Ports, pin
+positions, outlines, clocks, modes, port budgets, probe latency and the
+reserved M7 tracks are those of release 1.4, and the pin comparison (section
+Pins) holds each layout and abstract to them. The chip sees these changes:
+
+* The scan chains hold 8,989 flip-flops at every level, two more at
+  ``isernia`` and ``isernia_1200`` than in release 1.4, because the ring reset
+  synchronizer ``u_ring_active_sync`` is now on a ``clk`` chain (section
+  Scan).
+* ``test_mode`` bypasses the two domain reset synchronizers only. A reset of
+  both domains in test mode needs the pins low together for four ``clk``
+  cycles, and a reset alone needs the other pin high for three ``clk``
+  cycles on each side (doc/interface.rst, section Resets).
+* Each level has a timing model of the ``shift`` mode beside that of
+  ``func`` (section Timing model), for the chip's scan timing.
+* Every cell placement, the clock tree and the wiring are new, so the
+  abstract's obstructions, the SPEF and the clock arrivals differ. The clock
+  reaches the 610 registers behind the stream ports of ``isernia`` 222.8 to
+  250.0 ps after ``clk`` at SS (mean 238.1 ps, 27.3 ps apart), against a
+  mean of 241.6 ps in release 1.4, those of the grade 209.5 to 228.9 ps
+  (608 registers, mean 222.2 ps) and those of the compact level 232.2 to
+  251.0 ps (mean 243.9 ps), ``make port-clock``. The models carry these
+  latencies.
+
 Release 1.2
 -----------
 
-Release 1.2 changes the function in metal only, at both levels. The pins,
+Release 1.2 changed the function in metal only, at both levels. The pins,
 outline, macros, grid, reserved tracks and every layer from M5 up are those
 of release 1.1, so the abstract's pins and blockages and the chip's straps
-are unchanged. Its views are built by ``make signoff`` (or
-``make change-views``) into build/change/views, and build/isernia_1200/change/views
-for the grade, with the names of release 1.1.
+are unchanged. Its views were built by ``make signoff`` of release 1.2's
+commit, with the names of release 1.1.
 
 The chip sees two changes. STATUS[13] shows a probe batch that is still open,
 and a batch cut by a core reset alone stays open, so the next start command

@@ -1142,7 +1142,7 @@ buffer-only bank channels. With 12 µm channels the core keeps 10,782 µm² of
 free rows (``make LEVEL=isernia_compact region-density``). Release 1.2 places
 7,637 µm² of cells at ``isernia``, spares included, so the mean placed density
 is about 71%. The regions were sized from each unit's placed cell area in
-release 1.2's routed netlist of ``isernia`` (``make LEVEL=isernia unit-areas UNIT_DEF=build/change/final.def``, which
+release 1.2's routed netlist of ``isernia`` (``make LEVEL=isernia unit-areas UNIT_DEF=...`` on release 1.2's routed DEF, which
 gives every cell to the unit that owns most of the registers and macros its
 output reaches):
 

@@ -282,23 +282,121 @@ area the standard-cell area without the macros.
      - 0
      - 7,638
      - 13_port_wires.rst
+   * - 26
+     - ``isernia`` 2.0 attempt 1, release 1.4's floorplan with pins from the table and spares placed with the logic; routed, partial sign-off failed the port buffer check
+     - +43.0 (layout tool)
+     - 0
+     - +8.3
+     - 0 edges
+     - 0
+     - 7,642.9
+     - 14_release_2_0.rst
+   * - 27
+     - ``isernia_1200`` 2.0 attempt 1, port buffers at their pins; routed
+     - +36.8 (layout tool)
+     - 0
+     - +12.2
+     - 1 edge
+     - 0
+     - not recorded
+     - 14_release_2_0.rst
+   * - 28
+     - ``isernia_1200`` 2.0 attempt 2, buffer-only strip along the value macro's pin edge; routed, partial sign-off of layout and timing: 20 checks passed
+     - +50.3
+     - 0
+     - +9.8
+     - 0 edges
+     - 0
+     - 7,622.5
+     - 14_release_2_0.rst
+   * - 29
+     - ``isernia_compact`` on the new RTL with release 1.4's flow; routed
+     - +49.3 (layout tool)
+     - 0
+     - +13.3
+     - 5 edges
+     - 0
+     - not recorded
+     - 14_release_2_0.rst
+   * - 30
+     - ``isernia_compact`` 2.0 attempt 1, window band padded by one site; routed, partial sign-off of layout and timing: 20 checks passed
+     - +56.3
+     - 0
+     - +7.9
+     - 0 edges
+     - 0
+     - 7,629.4
+     - 14_release_2_0.rst
+   * - 31
+     - ``isernia`` 2.0 attempt 2, every port buffer held; routed
+     - +24.8 (layout tool)
+     - 0
+     - +11.8
+     - 1 edge
+     - 0
+     - not recorded
+     - 14_release_2_0.rst
+   * - 32
+     - ``isernia`` 2.0 attempt 3, the grade's value-macro strip as well; routed
+     - +32.3 (layout tool)
+     - 0
+     - +12.4
+     - 1 edge
+     - 0
+     - not recorded
+     - 14_release_2_0.rst
+   * - 33
+     - ``isernia`` 2.0 attempt 4, window band padded by one site, no strip; routed, partial sign-off of layout and timing: 20 checks passed
+     - +47.6
+     - 0
+     - +8.3
+     - 0 edges
+     - 0
+     - 7,653.9
+     - 14_release_2_0.rst
+   * - 34
+     - ``isernia`` release 2.0, ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone: SIGNOFF PASS (29 passed), 18 of 18 project steps passing; release run SIGNOFF PASS (30 passed)
+     - +47.6
+     - 0
+     - +8.3
+     - 0 edges
+     - 0
+     - 7,653.9
+     - 14_release_2_0.rst
+   * - 35
+     - ``isernia_1200`` release 2.0, ``make LEVEL=isernia_1200 signoff SIGNOFF_ARGS=--record`` in the same clone: not finished at this record, the partial sign-off of run 28 stands
+     - +50.3
+     - 0
+     - +9.8
+     - 0 edges
+     - 0
+     - 7,622.5
+     - 14_release_2_0.rst
+   * - 36
+     - ``isernia_compact`` release 2.0, ``make LEVEL=isernia_compact signoff SIGNOFF_ARGS=--record`` in the same clone: not finished at this record, the partial sign-off of run 30 stands
+     - +56.3
+     - 0
+     - +7.9
+     - 0 edges
+     - 0
+     - 7,629.4
+     - 14_release_2_0.rst
 
-Runs 8 to 11, 13, 15, 16, 22 and 24 are timed at 0.833 ns. Run 8 is the sign-off command's timing
+Runs 8 to 11, 13, 15, 16, 22, 24, 27, 28 and 35 are timed at 0.833 ns. Slack marked (layout tool) is the layout tool's own figure after finishing, where no sign-off timing was run. Run 8 is the sign-off command's timing
 alone, so its hold and overflow are those of the released layout.
 
 The window depth was set from the first synthesis (01_window_depth.rst).
-runs/signoff.csv holds the figures that the sign-off command recorded in
-run 6 for ``isernia``, in run 11 for ``isernia_1200``, and in runs 16 and 17
-for the bases and changes of release 1.2 (runs 14 and 15 recorded the same
-figures, but for the grade's change, which failed in run 15), and in run 20
-for ``isernia_compact``; runs 23 and 24 recorded the changes of both
-release 1.2 levels again, whose shift mode now names the ring reset
-crossing (two more excepted endpoints each).
-runs/layout.png and runs/spares_isernia.png are the pictures of run 17's
-change, and runs/layout_isernia_1200.png and runs/spares_isernia_1200.png
-those of run 16's, each drawn by ``make signoff`` in its run. runs/grid.png is that of run 6, whose M6 and M7 wiring release
-1.2 keeps.
-runs/layout_isernia_compact.png is the picture of run 20, drawn by ``make
-LEVEL=isernia_compact signoff``, and runs/congestion_isernia_compact_1.png and
-runs/congestion_isernia_compact.png the congestion maps of the placements of
-runs 18 and 19 (``make congestion-map``), reduced to 48 colours.
+runs/signoff.csv holds the figures that the sign-off command recorded for
+release 2.0 in runs 34 (``isernia``), 35 (``isernia_1200``) and 36
+(``isernia_compact``). The rows of release 1.2's bases and changes left with
+their sign-off configurations; earlier records are in the files of their
+releases' commits.
+runs/layout.png, runs/spares_isernia.png and runs/grid.png are the pictures
+of run 34, runs/layout_isernia_1200.png and runs/spares_isernia_1200.png
+those of run 35, and runs/layout_isernia_compact.png that of run 36, each
+drawn by ``make signoff`` in its run. runs/congestion_isernia_2_0.png,
+runs/congestion_isernia_1200_2_0.png and runs/congestion_isernia_compact_2_0.png
+are the congestion maps of the placements of runs 33, 28 and 30
+(``make congestion-map``), reduced to 48 colours, and
+runs/congestion_isernia_compact_1.png and runs/congestion_isernia_compact.png
+those of runs 18 and 19.
