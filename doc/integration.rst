@@ -145,7 +145,8 @@ the worst optimism are taken over the three corners, and a negative
 optimism means that every port of the group is pessimistic by at least that
 much. The comparison fails on optimism beyond 1.0 ps. The figures below are
 those of the ``func`` model of release 1.4 at ``isernia``, in ps, from run 23
-(runs/13_port_wires.rst).
+(runs/13_port_wires.rst). Release 2.0's worst optimism and largest
+pessimism of each level and mode are given in runs/14_release_2_0.rst.
 
 .. list-table::
    :header-rows: 1

@@ -179,6 +179,18 @@ because its port buffers now stand at the pins and the strip spreads the
 table logic; ``isernia`` lost 10 ps of setup margin against release 1.4's
 layout and keeps 47.6 ps.
 
+Scan
+----
+
+The scan report of each layout puts ``u_ring_active_sync.meta`` and
+``u_ring_active_sync.q`` next to each other on a ``clk`` chain, first stage
+first: chain 2 at ``isernia``, chain 3 at the grade and chain 4 at the
+compact level. At the compact level they were on a chain in release 1.4
+too, since that level was synthesized from the changed RTL (8,989 scan
+flip-flops in its release 1.4 DEF, against 8,987 at the two full-size
+levels). Chains 0 to 6 hold 1,231 or 1,232 flip-flops and chain 7 holds 369
+at every level, and the scan-shift run passes through all eight.
+
 Views
 -----
 
