@@ -119,8 +119,10 @@ time.
   sign-off run 2,761 s of it beside CI); the release run in its own folder,
   ``signoff run signoff/isernia.toml --release``: SIGNOFF PASS isernia, 30
   passed.
-* Run 35, ``isernia_1200``: not finished when this record was written; run 28's partial sign-off
-  of the same DEF passed 20 checks (setup +50.3 ps, hold +9.8 ps).
+* Run 35, ``isernia_1200``, ``make LEVEL=isernia_1200 signoff
+  SIGNOFF_ARGS=--record``: SIGNOFF PASS isernia_1200, 29 passed, and 18 of
+  18 project steps passed (3,725 s). Its release run was not run before this
+  record was written.
 * Run 36, ``isernia_compact``: not finished when this record was written; run 30's partial sign-off
   of the same DEF passed 20 checks (setup +56.3 ps, hold +7.9 ps).
 * CI (``.ci/run``) on a fresh clone of the same commit: 26 passed, 0
@@ -210,12 +212,12 @@ run (SS, TT, FF):
    * - ``isernia`` ``shift``
      - 0.10, 0.04, 0.02
      - 11.4, 7.6, 5.7, setup at ``ring_in_data[11]`` and ``[10]``
-   * - ``isernia_1200`` ``func``, on run 27's layout
-     - 0.02, 0.02, 0.07
-     - 6.3, 4.4, 2.9, hold at ``s_probe_tvalid``
-   * - ``isernia_1200`` ``shift``, on run 27's layout
-     - 0.17, 0.04, 0.05
-     - 3.5, 2.4, 1.9, ``rst_n`` to ``s_probe_tready``
+   * - ``isernia_1200`` ``func``
+     - 0.07, 0.07, 0.04 (0.34, 0.14, 0.10 in release 1.4)
+     - 6.4, 4.2, 3.1, hold at ``s_probe_tvalid``
+   * - ``isernia_1200`` ``shift``
+     - 0.02, 0.04, 0.07
+     - 4.0 at SS, ``rst_n`` to ``m_result_tvalid`` through the bypass
 
 Each level's exported constraints of both modes read back equal to its own
 in every path group at SS and FF, and name the bounded crossings into

@@ -364,7 +364,7 @@ area the standard-cell area without the macros.
      - 7,653.9
      - 14_release_2_0.rst
    * - 35
-     - ``isernia_1200`` release 2.0, ``make LEVEL=isernia_1200 signoff SIGNOFF_ARGS=--record`` in the same clone: not finished at this record, the partial sign-off of run 28 stands
+     - ``isernia_1200`` release 2.0, ``make LEVEL=isernia_1200 signoff SIGNOFF_ARGS=--record`` in the same clone: SIGNOFF PASS (29 passed), 18 of 18 project steps passing; release run not run
      - +50.3
      - 0
      - +9.8

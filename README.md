@@ -53,7 +53,7 @@ the flat block is the flat timing.
 | Probe latency without bank conflicts | at most 10 cycles | 8 cycles | 8 cycles | 8 cycles |
 | Uniform random codes | at least 3 codes per cycle | 3.24 | 3.24 | 3.24 |
 | Single hot code | 4 codes per cycle | 4.00 | 4.00 | 4.00 |
-| Size | about 50,000 placed cells, at most 100,000 | 49,677 function cells (49,237) and 506 spares, 41,863 synthesized | 48,810 (49,309) and 506 (495), synthesized count in run 35 | 49,538 (49,753) and 484, 41,863 synthesized |
+| Size | about 50,000 placed cells, at most 100,000 | 49,677 function cells (49,237) and 506 spares, 41,863 synthesized | 48,810 (49,309) and 506 (495), 41,906 synthesized | 49,538 (49,753) and 484, 41,863 synthesized |
 | Outline | die at most 26,809 um2 (`isernia_compact`: 20,860 um2), 1.25:1 | 182.52 x 146.88 um, equal to release 1.4's by the frozen check | the same | 160.92 x 129.60 um, equal to release 1.4's |
 | Pins | release 1.4's positions | 627 of 627 equal to release 1.4's table (frozen check and pin comparison of DEF and abstract) | the same | the same, against its own table |
 | Utilization, cells and macros over the core | at most 51% at the floorplan (`isernia_compact`: 63 to 65%) | 49.47% at the floorplan, 55.53% placed | 49.56%, 55.40% | 64.06%, 71.70% |
@@ -65,11 +65,11 @@ the flat block is the flat timing.
 | Static IR drop | at most 3% per rail | 0.89% (estimate) | 1.02% (estimate) | 0.88% (estimate) |
 | Power at TT, workload run | none | 88.0 mW (estimate) | 100.3 mW (estimate) | 88.0 mW (estimate) |
 | Clock skew, sign-off; port registers | none | 30.4 ps; 27.3 ps over the 610 stream port registers, reached 223 to 250 ps after `clk` | 29.0 ps; 19.3 ps, 210 to 229 ps | 26.2 ps; 18.8 ps, 232 to 251 ps |
-| Scan chains | every flip-flop on a chain | 8 chains, 8,989 flip-flops, `u_ring_active_sync` on chain 2 | 8,989, on chain 3 | 8,989, on chain 4 |
+| Scan chains | every flip-flop of the function on a chain (the spare flip-flops are not) | 8 chains, 8,989 flip-flops, `u_ring_active_sync` on chain 2 | 8,989, on chain 3 | 8,989, on chain 4 |
 | Router and DRC violations | none | 0 and 0 | 0 and 0 | 0 and 0 |
-| Line and branch coverage | at least 90% | 99.3% and 98.6% | 99.3% and 98.6% (`--only` run) | 99.3% and 98.6% (same RTL and period as `isernia`) |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 (`--only` run) | as `isernia` (same RTL and period) |
-| Timing model against the flat block, `func` and `shift` | not optimistic beyond 1.0 ps | `func` at most 0.12 ps optimistic (0.09 in release 1.4), `shift` at most 0.10 ps (new) | `func` at most 0.07 ps, `shift` 0.17 ps, on run 27's layout | not yet compared on the 2.0 layout |
+| Line and branch coverage | at least 90% | 99.3% and 98.6% | 99.3% and 98.6% | 99.3% and 98.6% (same RTL and period as `isernia`) |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | as `isernia` (same RTL and period) |
+| Timing model against the flat block, `func` and `shift` | not optimistic beyond 1.0 ps | `func` at most 0.12 ps optimistic (0.09 in release 1.4), `shift` at most 0.10 ps (new) | `func` at most 0.07 ps optimistic (0.34 in release 1.4), `shift` at most 0.07 ps (new) | not yet compared on the 2.0 layout |
 | Exported constraints against the level's own | none | equal worst setup and hold slack and endpoints in every path group, both modes, SS and FF, and every bounded crossing named | the same | the same |
 
 ## Status
@@ -82,10 +82,9 @@ empty HOME, one whole sign-off at a time (runs/14_release_2_0.rst):
   isernia, 29 passed (lock included), with all 18 project steps passing; the
   release run in its own folder: SIGNOFF PASS isernia, 30 passed.
 - `isernia_1200` (run 35), `make LEVEL=isernia_1200 signoff
-  SIGNOFF_ARGS=--record`: not finished at this commit. The same routed DEF
-  passed the sign-off command's 20 layout, logic and timing checks in run 28
-  (`--only`), and lock, design, bench, mutants and coverage passed at
-  0.833 ns on the same RTL.
+  SIGNOFF_ARGS=--record`: SIGNOFF PASS isernia_1200, 29 passed, with all 18
+  project steps passing. Its release run (`--release`) was not run before
+  this commit.
 - `isernia_compact` (run 36), `make LEVEL=isernia_compact signoff
   SIGNOFF_ARGS=--record`: not finished at this commit. The same routed DEF
   passed the 20 layout, logic and timing checks in run 30 (`--only`).
