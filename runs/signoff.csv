@@ -34,16 +34,16 @@ isernia_1200,wire_length_um,361081
 isernia_compact,bench_hot_codes_per_cycle,4
 isernia_compact,bench_probe_latency_cycles,8
 isernia_compact,bench_uniform_codes_per_cycle,3.241
-isernia_compact,cell_area_um2,7638.37
+isernia_compact,cell_area_um2,7629.36
 isernia_compact,core_area_um2,19618.8
 isernia_compact,die_area_um2,20855.2
 isernia_compact,excepted_endpoints,6512
 isernia_compact,exceptions,21
-isernia_compact,hold_slack_ns,0.011713
+isernia_compact,hold_slack_ns,0.007864
 isernia_compact,max_delays_ns,6.943
 isernia_compact,period_ns,0.943
-isernia_compact,power_mw,88.0388
-isernia_compact,setup_slack_ns,0.048398
+isernia_compact,power_mw,88.0227
+isernia_compact,setup_slack_ns,0.056275
 isernia_compact,synth_cells,41863
 isernia_compact,timed_endpoints,47017
-isernia_compact,wire_length_um,349943
+isernia_compact,wire_length_um,347617
