@@ -123,8 +123,11 @@ time.
   SIGNOFF_ARGS=--record``: SIGNOFF PASS isernia_1200, 29 passed, and 18 of
   18 project steps passed (3,725 s). Its release run was not run before this
   record was written.
-* Run 36, ``isernia_compact``: not finished when this record was written; run 30's partial sign-off
-  of the same DEF passed 20 checks (setup +56.3 ps, hold +7.9 ps).
+* Run 36, ``isernia_compact``, ``make LEVEL=isernia_compact signoff
+  SIGNOFF_ARGS=--record``: SIGNOFF PASS isernia_compact, 29 passed (2,542
+  s); 12 project steps had passed when this record was written, and the
+  model comparison, its bad inputs, the read-back's bad inputs and the
+  pictures were still running. Its release run was not run.
 * CI (``.ci/run``) on a fresh clone of the same commit: 26 passed, 0
   failed, beside run 34.
 
