@@ -125,9 +125,9 @@ time.
   record was written.
 * Run 36, ``isernia_compact``, ``make LEVEL=isernia_compact signoff
   SIGNOFF_ARGS=--record``: SIGNOFF PASS isernia_compact, 29 passed (2,542
-  s); 12 project steps had passed when this record was written, and the
-  model comparison, its bad inputs, the read-back's bad inputs and the
-  pictures were still running. Its release run was not run.
+  s); 14 project steps, the model comparison and its bad inputs among
+  them, had passed when this record was written, and the read-back's bad
+  inputs and the pictures were still running. Its release run was not run.
 * CI (``.ci/run``) on a fresh clone of the same commit: 26 passed, 0
   failed, beside run 34.
 
@@ -221,6 +221,13 @@ run (SS, TT, FF):
    * - ``isernia_1200`` ``shift``
      - 0.02, 0.04, 0.07
      - 4.0 at SS, ``rst_n`` to ``m_result_tvalid`` through the bypass
+   * - ``isernia_compact`` ``func``
+     - 0.05, 0.25, 0.45 (0.13, 0.04, 0.04 in release 1.4), the FF figure at
+       the latest output of ``m_result_tvalid``
+     - not taken out of the table for this record
+   * - ``isernia_compact`` ``shift``
+     - 0.10, 0.31, 0.53, the FF figure on ``m_result_tvalid`` from ``rst_n``
+     - not taken out of the table for this record
 
 Each level's exported constraints of both modes read back equal to its own
 in every path group at SS and FF, and name the bounded crossings into

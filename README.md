@@ -69,7 +69,7 @@ the flat block is the flat timing.
 | Router and DRC violations | none | 0 and 0 | 0 and 0 | 0 and 0 |
 | Line and branch coverage | at least 90% | 99.3% and 98.6% | 99.3% and 98.6% | 99.3% and 98.6% |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 |
-| Timing model against the flat block, `func` and `shift` | not optimistic beyond 1.0 ps | `func` at most 0.12 ps optimistic (0.09 in release 1.4), `shift` at most 0.10 ps (new) | `func` at most 0.07 ps optimistic (0.34 in release 1.4), `shift` at most 0.07 ps (new) | not finished at this commit |
+| Timing model against the flat block, `func` and `shift` | not optimistic beyond 1.0 ps | `func` at most 0.12 ps optimistic (0.09 in release 1.4), `shift` at most 0.10 ps (new) | `func` at most 0.07 ps optimistic (0.34 in release 1.4), `shift` at most 0.07 ps (new) | `func` at most 0.45 ps optimistic (0.13 in release 1.4), `shift` at most 0.53 ps (new) |
 | Exported constraints against the level's own | none | equal worst setup and hold slack and endpoints in every path group, both modes, SS and FF, and every bounded crossing named | the same | the same |
 
 ## Status
@@ -86,11 +86,11 @@ empty HOME, one whole sign-off at a time (runs/14_release_2_0.rst):
   project steps passing. Its release run (`--release`) was not run before
   this commit.
 - `isernia_compact` (run 36), `make LEVEL=isernia_compact signoff
-  SIGNOFF_ARGS=--record`: SIGNOFF PASS isernia_compact, 29 passed; 12 of
-  its 18 project steps had passed when this commit was made (the model
-  comparison, its bad inputs, the read-back's bad inputs and the pictures
-  were still running; the model comparison passed on the grade's and
-  `isernia`'s layouts). Its release run was not run.
+  SIGNOFF_ARGS=--record`: SIGNOFF PASS isernia_compact, 29 passed; 14 of
+  its 18 project steps, the model comparison of both modes and its bad
+  inputs among them, had passed when this commit was made, and the
+  read-back's bad inputs and the pictures were still running. Its release
+  run was not run.
 
 The routed DEFs of the three levels equal those of the layout attempts that
 met the routing rule (runs 33, 28 and 30), byte for byte, and CI (`make
@@ -171,7 +171,7 @@ Open and known weak points:
 - The timing models assume the constraints' BUFx2 at every input and 5 fF
   at every output; a chip that drives a pin otherwise should time the pin's
   wire from the SPEF. Below the comparison's 1.0 ps tolerance the models
-  stay optimistic by up to 0.17 ps.
+  stay optimistic by up to 0.53 ps (the compact level's `shift` model at FF, `m_result_tvalid` from `rst_n` through the bypass); the rests were not traced.
 - The views time the block on their own extraction of the final database,
   which is the hand-off SPEF. The layout's final SPEF, written in the
   finishing session, has the same total capacitance but other RC networks,
