@@ -125,9 +125,7 @@ time.
   record was written.
 * Run 36, ``isernia_compact``, ``make LEVEL=isernia_compact signoff
   SIGNOFF_ARGS=--record``: SIGNOFF PASS isernia_compact, 29 passed (2,542
-  s); 14 project steps, the model comparison and its bad inputs among
-  them, had passed when this record was written, and the read-back's bad
-  inputs and the pictures were still running. Its release run was not run.
+  s), and 18 of 18 project steps passed. Its release run was not run.
 * CI (``.ci/run``) on a fresh clone of the same commit: 26 passed, 0
   failed, beside run 34.
 

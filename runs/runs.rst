@@ -373,7 +373,7 @@ area the standard-cell area without the macros.
      - 7,622.5
      - 14_release_2_0.rst
    * - 36
-     - ``isernia_compact`` release 2.0, ``make LEVEL=isernia_compact signoff SIGNOFF_ARGS=--record`` in the same clone: SIGNOFF PASS (29 passed), 14 project steps passed, the read-back bad inputs and pictures still running at this record; release run not run
+     - ``isernia_compact`` release 2.0, ``make LEVEL=isernia_compact signoff SIGNOFF_ARGS=--record`` in the same clone: SIGNOFF PASS (29 passed), 18 of 18 project steps passing; release run not run
      - +56.3
      - 0
      - +7.9

@@ -86,11 +86,8 @@ empty HOME, one whole sign-off at a time (runs/14_release_2_0.rst):
   project steps passing. Its release run (`--release`) was not run before
   this commit.
 - `isernia_compact` (run 36), `make LEVEL=isernia_compact signoff
-  SIGNOFF_ARGS=--record`: SIGNOFF PASS isernia_compact, 29 passed; 14 of
-  its 18 project steps, the model comparison of both modes and its bad
-  inputs among them, had passed when this commit was made, and the
-  read-back's bad inputs and the pictures were still running. Its release
-  run was not run.
+  SIGNOFF_ARGS=--record`: SIGNOFF PASS isernia_compact, 29 passed, with all
+  18 project steps passing. Its release run was not run.
 
 The routed DEFs of the three levels equal those of the layout attempts that
 met the routing rule (runs 33, 28 and 30), byte for byte, and CI (`make
