@@ -668,8 +668,9 @@ so its figure is the drop below M7 alone. Fed at the strap ends, the drop is
 several times the specification's 3%. The figures below come from the
 sign-off IR check on the routed block with its feed points moved to the
 strap ends (``signoff run signoff/isernia_edge_feed_m7.toml --only ir`` and
-``signoff/isernia_edge_feed.toml``, each with its own output folder, on the
-layout of runs/07_release_signoff.rst). They are estimates, because the
+``signoff/isernia_edge_feed.toml``, each with its own output folder, on
+release 2.0's layout in run 37 of runs/14_release_2_0.rst; release 1.0's
+layout gave 17.96% and 10.28%). They are estimates, because the
 macro views are typical-only and the macro powers are those of the
 specification. The row with M6 feed points puts them at the present ends of
 the M6 straps and so stands for straps carried to the outline, which would
@@ -686,11 +687,11 @@ add 4 to 6 Ω at each end.
      - 0.86% (6.0 mV)
      - 0.89% (6.2 mV)
    * - Both ends of the M7 straps (the block as built)
-     - 17.94% (126 mV)
-     - 17.96% (126 mV)
+     - 17.89% (125 mV)
+     - 17.92% (125 mV)
    * - Both ends of the M7 and M6 straps
-     - 10.23% (71.6 mV)
-     - 10.28% (72.0 mV)
+     - 10.24% (71.7 mV)
+     - 10.29% (72.0 mV)
 
 The drop of the chip's grid up to the block edges adds to these figures. The
 grid, its share of the tracks and the drop that a denser grid could reach are
@@ -798,7 +799,8 @@ The port budgets are the same in ps, so less is left inside the block (333
 ps for the build and result streams, 423 ps for the probe stream). The
 minimum core reset is 43 ``clk`` cycles (doc/interface.rst). The block
 draws 143.7 mA on each rail, against 125.7 mA for ``isernia``, and fed at the
-strap ends alone its drop is 11.90% (doc/specification.rst, section Speed
+ends of its M7 and M6 straps its drop is 11.72% on release 2.0's layout
+(run 37; 11.90% on release 1.1's, doc/specification.rst, section Speed
 grade isernia_1200).
 
 ``make LEVEL=isernia_1200 model-compare`` compares the grade's models with
@@ -908,7 +910,8 @@ power run). With the M7 pins held at the supply the drop is 0.88%. Fed at the
 strap ends alone, the sign-off IR check with the feed points of
 ``signoff/isernia_compact_edge_feed_m7.toml`` and
 ``signoff/isernia_compact_edge_feed.toml`` (each in an output folder of its
-own, on the layout of run 19) gives:
+own, on release 2.0's layout in run 37; on release 1.3's layout, run 19,
+18.51% and 10.47%) gives:
 
 .. list-table::
    :header-rows: 1
@@ -921,13 +924,13 @@ own, on the layout of run 19) gives:
      - 0.86% (6.0 mV)
      - 0.88% (6.2 mV)
    * - Both ends of the M7 straps (the block as built)
-     - 18.29% (128 mV)
-     - 18.51% (130 mV)
+     - 18.25% (128 mV)
+     - 18.48% (129 mV)
    * - Both ends of the M7 and M6 straps
-     - 10.38% (72.7 mV)
-     - 10.47% (73.3 mV)
+     - 10.36% (72.5 mV)
+     - 10.44% (73.1 mV)
 
-These stand beside ``isernia``'s 17.94% and 10.23% (section Power): the
+These stand beside ``isernia``'s 17.89% and 10.24% (section Power): the
 edge-fed drop depends on the current and the outline's aspect ratio, not on
 its size, so the smaller block drops about as much, and the open item of
 edge feed stays open for this level too. The M7 straps keep ``isernia``'s

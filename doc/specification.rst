@@ -662,7 +662,7 @@ I·R·H / (8·W), where R is the sheet resistance of the vertical straps of one
 net, H is 146.88 µm and W is 182.52 µm. The M7 straps give
 0.401 × 2.688 / 0.032 = 33.7 Ω/sq and the M5 straps 0.463 × 5.376 / 0.120 =
 20.7 Ω/sq, 12.8 Ω/sq together, and the formula gives 162 mV, against the
-126 mV measured, because the M6 straps also spread the load. Holding the
+125 mV measured on release 2.0 (126 mV on release 1.0), because the M6 straps also spread the load. Holding the
 drop to 21 mV would need about 1.7 Ω/sq, while M7 straps on all free tracks
 give 0.401 × 0.192 / 0.032 = 2.4 Ω/sq.
 
@@ -676,11 +676,11 @@ give 0.401 × 0.192 / 0.032 = 2.4 Ω/sq.
      - Basis
    * - As built, M6 15.8% and M7 7.1% of the free tracks
      - M7 ends
-     - 17.96%
+     - 17.92%
      - sign-off IR check, ``signoff/isernia_edge_feed_m7.toml``
    * - As built, M6 straps taken to the outline
      - M7 and M6 ends
-     - 10.28%
+     - 10.29%
      - sign-off IR check, ``signoff/isernia_edge_feed.toml``, feed points at
        the present M6 ends
    * - M7 straps on 229 tracks of each net (24.7%), M6 as built
@@ -700,7 +700,8 @@ give 0.401 × 0.192 / 0.032 = 2.4 Ω/sq.
 
 All figures are estimates, because the macro views are typical-only and the
 macro powers are those of the specification. The first two rows come from
-the released layout (runs/07_release_signoff.rst), the third from the
+release 2.0's layout of ``isernia`` (run 37, runs/14_release_2_0.rst;
+release 1.0's layout gave 17.96% and 10.28%), the third from the
 signed-off layout of commit 29ac56d, and the last two from a sheet model of
 the grid that is not part of the repository. In each edge-fed run the worst
 point lies at a bitmap bank, and these banks draw about 7 mW each. A grid

@@ -1,4 +1,4 @@
-Runs 26 to 36: release 2.0, a full-layer respin of all three levels
+Runs 26 to 37: release 2.0, a full-layer respin of all three levels
 ===================================================================
 
 Release 2.0 lays ``isernia``, ``isernia_1200`` and ``isernia_compact`` out
@@ -9,7 +9,8 @@ placed with the logic, and every level must end global routing with no
 overflow before detailed routing. Runs 26 to 33 are the layout attempts,
 each a whole layout to GDS at 8 threads, judged at global route and by the
 sign-off command's layout and timing checks. Runs 34 to 36 are the whole
-sign-off runs of the release from one clean clone.
+sign-off runs of the release from one clean clone, and run 37 measures the
+edge-fed supply drop on their layouts.
 
 Layout attempts
 ---------------
@@ -121,13 +122,47 @@ time.
   passed.
 * Run 35, ``isernia_1200``, ``make LEVEL=isernia_1200 signoff
   SIGNOFF_ARGS=--record``: SIGNOFF PASS isernia_1200, 29 passed, and 18 of
-  18 project steps passed (3,725 s). Its release run was not run before this
-  record was written.
+  18 project steps passed (3,725 s). The release run, ``signoff run
+  signoff/isernia_1200.toml -j 8 --release --out
+  build/isernia_1200/signoff/release_isernia_1200``, was cut short by a stop and
+  run again in the same clone and build folder: SIGNOFF PASS
+  isernia_1200, 30 passed (2,456 s).
 * Run 36, ``isernia_compact``, ``make LEVEL=isernia_compact signoff
   SIGNOFF_ARGS=--record``: SIGNOFF PASS isernia_compact, 29 passed (2,542
-  s), and 18 of 18 project steps passed. Its release run was not run.
+  s), and 18 of 18 project steps passed. The release run, in its own folder
+  in the same clone after the grade's: SIGNOFF PASS isernia_compact, 30
+  passed (2,526 s).
 * CI (``.ci/run``) on a fresh clone of the same commit: 26 passed, 0
   failed, beside run 34.
+
+The clone's only change when the release runs started was the one that the
+record runs write, runs/signoff.csv, whose rows of the three levels are the
+ones committed with this record. The release runs read the three recorded
+layouts unchanged (MD5 as above, taken again before the two later runs).
+Each release run passed the same 30 checks; antenna (the kit has no antenna
+rules), rebuilt (no committed view is listed), levels (no hardened block)
+and faults (none listed) had nothing to judge. The end of each release run:
+
+.. code-block:: text
+
+   signoff 1.6d: isernia (block, asap7)
+   figures: ... cell_area_um2=7653.9 wire_length_um=3.6442e+05 power_mw=88.041
+     period_ns=0.943 setup_slack_ns=0.047567 hold_slack_ns=0.008325
+     timed_endpoints=47017 exceptions=21 excepted_endpoints=6512
+   SIGNOFF PASS isernia: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   signoff 1.6d: isernia_1200 (block, asap7)
+   figures: ... cell_area_um2=7622.5 wire_length_um=3.6108e+05 power_mw=100.29
+     period_ns=0.833 setup_slack_ns=0.050289 hold_slack_ns=0.009783
+     timed_endpoints=47018 exceptions=21 excepted_endpoints=6514
+   SIGNOFF PASS isernia_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   signoff 1.6d: isernia_compact (block, asap7)
+   figures: ... die_area_um2=20855 core_area_um2=19619 cell_area_um2=7629.4
+     wire_length_um=3.4762e+05 power_mw=88.023 period_ns=0.943
+     setup_slack_ns=0.056275 hold_slack_ns=0.007864
+     timed_endpoints=47017 exceptions=21 excepted_endpoints=6512
+   SIGNOFF PASS isernia_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Figures against release 1.4 (sign-off command, SS setup and worst hold over
 every corner and mode, in ps):
@@ -222,10 +257,11 @@ run (SS, TT, FF):
    * - ``isernia_compact`` ``func``
      - 0.05, 0.25, 0.45 (0.13, 0.04, 0.04 in release 1.4), the FF figure at
        the latest output of ``m_result_tvalid``
-     - not taken out of the table for this record
+     - 5.1, 3.8, hold at ``s_probe_tvalid``; 3.7 at FF, hold at
+       ``s_build_tvalid``
    * - ``isernia_compact`` ``shift``
      - 0.10, 0.31, 0.53, the FF figure on ``m_result_tvalid`` from ``rst_n``
-     - not taken out of the table for this record
+     - 11.7, 8.4, 3.2, setup at ``ring_in_valid``
 
 Each level's exported constraints of both modes read back equal to its own
 in every path group at SS and FF, and name the bounded crossings into
@@ -308,10 +344,47 @@ stream (the four-state simulator's) it sent a frame in the two ``ring_clk``
 edges that the block ignores by design and failed with 123 mismatches. All
 twelve runs take about 3.5 s at 0.943 ns and 5.4 s at 0.833 ns.
 
+Edge-fed supply drop (run 37)
+-----------------------------
+
+Release 2.0 keeps the grid: the feed points that scripts/supply_straps.py
+prints from each 2.0 routed DEF equal those of the committed edge-feed
+configurations. Each configuration was run with ``--only ir`` and an output
+folder of its own on the three release layouts in the clone of runs 34 to
+36, beside the release runs (about 16 minutes each). Static drop, an
+estimate on typical-only macro views, against the 3% limit (release 1.1's
+and 1.3's figures of the same runs in parentheses):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and feed points
+     - ``VDD``
+     - ``VSS``
+   * - ``isernia``, both ends of the M7 straps
+     - 17.89% (17.94%), 125 mV
+     - 17.92% (17.96%), 125 mV
+   * - ``isernia``, both ends of the M7 and M6 straps
+     - 10.24% (10.23%), 71.7 mV
+     - 10.29% (10.28%), 72.0 mV
+   * - ``isernia_1200``, both ends of the M7 and M6 straps
+     - 11.66%, 81.6 mV
+     - 11.72% (11.90%), 82.0 mV
+   * - ``isernia_compact``, both ends of the M7 straps
+     - 18.25% (18.29%), 128 mV
+     - 18.48% (18.51%), 129 mV
+   * - ``isernia_compact``, both ends of the M7 and M6 straps
+     - 10.36% (10.38%), 72.5 mV
+     - 10.44% (10.47%), 73.1 mV
+
+The worst point stays at a bitmap bank (``u_bitmap_ram[2]`` with the M7
+ends alone, ``u_bitmap_ram[0]`` with the M6 ends too). The edge-fed drop
+stays open at every level; the signed-off drop is the one with the M7 pins
+held at the supply over their length (0.89%, 1.02% and 0.88%).
+
 Not run or open
 ---------------
 
-* The edge-fed IR drop was not measured on the 2.0 layouts.
 * The bench of the compact level and the gate-level runs of the new bench
   cases ran only inside the sign-off runs; the reset-edge cases ran on RTL.
 * The whole-block proofs of two survivors are undecided, and all five stay

@@ -364,7 +364,7 @@ area the standard-cell area without the macros.
      - 7,653.9
      - 14_release_2_0.rst
    * - 35
-     - ``isernia_1200`` release 2.0, ``make LEVEL=isernia_1200 signoff SIGNOFF_ARGS=--record`` in the same clone: SIGNOFF PASS (29 passed), 18 of 18 project steps passing; release run not run
+     - ``isernia_1200`` release 2.0, ``make LEVEL=isernia_1200 signoff SIGNOFF_ARGS=--record`` in the same clone: SIGNOFF PASS (29 passed), 18 of 18 project steps passing; release run in the same clone SIGNOFF PASS (30 passed)
      - +50.3
      - 0
      - +9.8
@@ -373,13 +373,22 @@ area the standard-cell area without the macros.
      - 7,622.5
      - 14_release_2_0.rst
    * - 36
-     - ``isernia_compact`` release 2.0, ``make LEVEL=isernia_compact signoff SIGNOFF_ARGS=--record`` in the same clone: SIGNOFF PASS (29 passed), 18 of 18 project steps passing; release run not run
+     - ``isernia_compact`` release 2.0, ``make LEVEL=isernia_compact signoff SIGNOFF_ARGS=--record`` in the same clone: SIGNOFF PASS (29 passed), 18 of 18 project steps passing; release run in the same clone SIGNOFF PASS (30 passed)
      - +56.3
      - 0
      - +7.9
      - 0 edges
      - 0
      - 7,629.4
+     - 14_release_2_0.rst
+   * - 37
+     - edge-fed static drop on the layouts of runs 34 to 36, ``--only ir`` with the feed points at the strap ends: 17.92% (M7 ends) and 10.29% (M7 and M6 ends) at ``isernia``, 11.72% at the grade, 18.48% and 10.44% at the compact level, against 3%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
      - 14_release_2_0.rst
 
 Runs 8 to 11, 13, 15, 16, 22, 24, 27, 28 and 35 are timed at 0.833 ns. Slack marked (layout tool) is the layout tool's own figure after finishing, where no sign-off timing was run. Run 8 is the sign-off command's timing

@@ -83,11 +83,17 @@ empty HOME, one whole sign-off at a time (runs/14_release_2_0.rst):
   release run in its own folder: SIGNOFF PASS isernia, 30 passed.
 - `isernia_1200` (run 35), `make LEVEL=isernia_1200 signoff
   SIGNOFF_ARGS=--record`: SIGNOFF PASS isernia_1200, 29 passed, with all 18
-  project steps passing. Its release run (`--release`) was not run before
-  this commit.
+  project steps passing; the release run in its own folder: SIGNOFF PASS
+  isernia_1200, 30 passed.
 - `isernia_compact` (run 36), `make LEVEL=isernia_compact signoff
   SIGNOFF_ARGS=--record`: SIGNOFF PASS isernia_compact, 29 passed, with all
-  18 project steps passing. Its release run was not run.
+  18 project steps passing; the release run in its own folder: SIGNOFF PASS
+  isernia_compact, 30 passed.
+
+The two later release runs were cut short by a stop and run again in the same clone and build folder
+later, on the recorded layouts unchanged; the clone's one
+change was runs/signoff.csv as the record runs wrote it, whose rows of the
+three levels are those committed with the records.
 
 The routed DEFs of the three levels equal those of the layout attempts that
 met the routing rule (runs 33, 28 and 30), byte for byte, and CI (`make
@@ -127,16 +133,15 @@ Closed in release 2.0:
 Open and known weak points:
 
 - Fed only at its edges, as the seven-layer stack allows, the block drops
-  17.96% of the supply with the M7 strap ends alone and 10.28% with the M6
-  strap ends too, against the 3% limit (estimates on release 1.1's layout,
-  sign-off IR check with moved feed points; release 2.0 keeps the grid and
-  was not run this way). The M6 straps end 3.1 to 4.4 um inside the outline,
+  17.92% of the supply with the M7 strap ends alone and 10.29% with the M6
+  strap ends too, against the 3% limit (estimates on release 2.0's layout,
+  sign-off IR check with moved feed points, run 37 in
+  runs/14_release_2_0.rst). The M6 straps end 3.1 to 4.4 um inside the outline,
   and by a sheet-model estimate no grid within its quarter of the free M6 and
   M7 tracks gets below about 5.5%, because the 0.032 um M7 straps are the top
   of the stack. The signed-off figure holds the M7 pins at the supply. See
-  doc/specification.rst, section Supply feed. The speed grade dropped 11.90%
-  and the compact derivative 18.51% and 10.47% fed in the same way (release
-  1.1 and 1.3 layouts).
+  doc/specification.rst, section Supply feed. The speed grade drops 11.72%
+  and the compact derivative 18.48% and 10.44% fed in the same way (run 37).
 - Four window groups cannot give the requirements' 2.5 codes per cycle. The
   cycle model gives 2.05, because a group holds its slot for 7 cycles, and
   six groups are needed (doc/specification.rst, section Reorder window). The
@@ -190,12 +195,13 @@ Open and known weak points:
 ## Release 2.0
 
 Release 2.0 is a full-layer respin of `isernia`, `isernia_1200` and
-`isernia_compact` from one RTL, and is not yet signed off as a release: `isernia` passed its `--release`
-run, and the release runs of the grade and the compact level were not run
-before this commit, although their `--record` runs gave SIGNOFF PASS. Its RTL, flow,
-constraints and sign-off configurations are those of commit 7ea4964, from
-which all three levels were run (runs 34 to 36); the release
-commit adds only documents, run records, recorded figures and pictures.
+`isernia_compact` from one RTL, signed off at all three levels: each gave
+SIGNOFF PASS with `--release` (30 passed) from one clean clone of commit
+7ea4964, after its `--record` run there (runs 34 to 36). Its RTL, flow,
+constraints and sign-off configurations are those of commit 7ea4964; the
+release commit, the one that first names release 2.0 as signed off, adds documents, run records, pictures and
+the figures that the record runs wrote to runs/signoff.csv, which the
+release runs read.
 Function, ports, probe latency (8 cycles), throughput (3.24 uniform, 4.00
 hot), clocks, modes, port budgets, outlines, pin positions and the locked
 limits are those of release 1.4.
@@ -223,15 +229,18 @@ limits are those of release 1.4.
   read-back of the exported constraints checks that each mode names the
   crossings into `u_ring_active_sync` and the ring handshake's synchronizers.
 
-Releases 1.0 to 1.4 are built from their own commits: check out the commit
+Release 2.0 and the releases before it are built from their own commits: check out the commit
 named below, link build/ to an empty folder, and run `make signoff` (with
 `LEVEL=isernia_1200` or `LEVEL=isernia_compact` for the other levels, from
 release 1.1 and 1.3 on). Releases 1.2 to 1.4 build release 1.1's routed block,
 place the spares into it and make the change of release 1.2 in metal from the
-patches in their eco/ folder.
+patches in their eco/ folder. With `SIGNOFF_ARGS=--release`, `make signoff`
+applies the release bars, against the figures in that commit's
+runs/signoff.csv.
 
 | Release | Commit | Levels | Run record |
 |---|---|---|---|
+| 2.0, full-layer respin | the commit that adds this row (flow 7ea4964) | all three, laid out anew | runs/14_release_2_0.rst |
 | 1.4, views corrected | cb841d4 (flow bd2c3b8) | all three, layouts of 1.2 and 1.3 | runs/13_port_wires.rst |
 | 1.3, compact derivative | 83ef12b (flow 3378e59) | `isernia_compact` added | runs/12_compact.rst |
 | 1.2, change in metal on spares | 49d198b (flow a2d929a) | `isernia`, `isernia_1200` | runs/11_release_1_2.rst |
