@@ -198,10 +198,11 @@ Release 2.0 is a full-layer respin of `isernia`, `isernia_1200` and
 `isernia_compact` from one RTL, signed off at all three levels: each gave
 SIGNOFF PASS with `--release` (30 passed) from one clean clone of commit
 7ea4964, after its `--record` run there (runs 34 to 36). Its RTL, flow,
-constraints and sign-off configurations are those of commit 7ea4964; the
-release commit, the one that first names release 2.0 as signed off, adds documents, run records, pictures and
-the figures that the record runs wrote to runs/signoff.csv, which the
-release runs read.
+constraints and sign-off configurations are those of commit 7ea4964. The
+release commit is 2ec8636: it adds to 7ea4964 only documents, run records,
+pictures and the figures that the record runs wrote to runs/signoff.csv,
+which the release runs read.
+
 Function, ports, probe latency (8 cycles), throughput (3.24 uniform, 4.00
 hot), clocks, modes, port budgets, outlines, pin positions and the locked
 limits are those of release 1.4.
@@ -240,7 +241,7 @@ runs/signoff.csv.
 
 | Release | Commit | Levels | Run record |
 |---|---|---|---|
-| 2.0, full-layer respin | the commit that adds this row (flow 7ea4964) | all three, laid out anew | runs/14_release_2_0.rst |
+| 2.0, full-layer respin | 2ec8636 (flow 7ea4964) | all three, laid out anew | runs/14_release_2_0.rst |
 | 1.4, views corrected | cb841d4 (flow bd2c3b8) | all three, layouts of 1.2 and 1.3 | runs/13_port_wires.rst |
 | 1.3, compact derivative | 83ef12b (flow 3378e59) | `isernia_compact` added | runs/12_compact.rst |
 | 1.2, change in metal on spares | 49d198b (flow a2d929a) | `isernia`, `isernia_1200` | runs/11_release_1_2.rst |
