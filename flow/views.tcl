@@ -107,6 +107,28 @@ switch $::env(VIEW) {
   parasitics {
     read_db $::env(FINAL_DB)
     source $::env(KIT_RC)
+    # The stack's technology LEF gives the cut layers no resistance, so the
+    # extractor would take every via as a short. Each cut gets the resistance
+    # that the stack's RC file gives it (kilo-ohm there, ohm in the database)
+    # before extraction (runs/15_views_cut_resistance.rst).
+    set tech [ord::get_db_tech]
+    set rc_file [open $::env(KIT_RC)]
+    set cuts 0
+    foreach line [split [read $rc_file] "\n"] {
+      if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kohm]} {
+        set layer [$tech findLayer $cut]
+        if {$layer eq "NULL" || $layer eq ""} {
+          error "views: cut layer $cut of $::env(KIT_RC) is not in the technology"
+        }
+        $layer setResistance [expr {$kohm * 1000.0}]
+        puts [format "views: cut %s at %.1f ohm" $cut [expr {$kohm * 1000.0}]]
+        incr cuts
+      }
+    }
+    close $rc_file
+    if {$cuts == 0} {
+      error "views: no cut resistance in $::env(KIT_RC)"
+    }
     extract_parasitics -ext_model_file $::env(KIT_RCX)
     write_spef $views/$::env(LEVEL)_$::env(VIEW_CORNER).spef
     puts "views: parasitics of the $::env(VIEW_CORNER) corner"
