@@ -38,7 +38,9 @@ The Makefile builds the views from a clean checkout of the repository with
      - Verilog netlist of the routed block with the scan chains stitched
    * - SPEF
      - Parasitics of the routed block, from the kit's single set of
-       extraction rules
+       extraction rules, with each via at the cut resistance of the stack's
+       RC file (17.2 Ω on V1 to V3, 11.8 Ω on V4 and V5, 8.2 Ω on V6;
+       release 2.0's views took vias as shorts)
    * - SDC
      - One constraint file for each mode, ``func`` and ``shift``, and each
        sign-off corner, SS and FF, read back against the block's own
@@ -64,7 +66,15 @@ is the mission-mode view, in which scan is held off, so ``scan_in``,
 described under Scan shift model below. Every timing of the views, the flat
 comparison included, reads the SPEF that the views step extracts from the
 final database, because the layout's own final SPEF is extracted within the
-finishing session and need not match it.
+finishing session and need not match it. The views step gives each cut
+layer the resistance of the stack's RC file before it extracts, since the
+stack's technology LEF gives the cut layers none. The sign-off command's own
+extraction of the same block reads about 8% less capacitance, and against
+the flat block timed on it the models differ port by port in both
+directions by more than the comparison's tolerance
+(runs/15_views_cut_resistance.rst), so a chip that signs off on that
+extraction should time the block flat, from its netlist and that SPEF,
+rather than from the models.
 
 The model assumes what the block's own constraints assume at its pins: each
 input driven by a BUFx2_ASAP7_75t_R from an ideal edge, and each output

@@ -390,6 +390,24 @@ area the standard-cell area without the macros.
      - -
      - -
      - 14_release_2_0.rst
+   * - 38
+     - release 2.0 from a fresh clone of commit 8a069da, ``make signoff SIGNOFF_ARGS=--release`` at each level, one at a time: SIGNOFF PASS at all three (30 passed each), 18 of 18 project steps passing at each
+     - +47.6, +50.3, +56.3
+     - 0
+     - +8.3, +9.8, +7.9
+     - 0 edges
+     - 0
+     - as runs 34 to 36
+     - 15_views_cut_resistance.rst
+   * - 39
+     - views with the cut resistance of the stack's RC file, rebuilt on copies of the release 2.0 layouts: views, model comparison, its bad copies and the read-back pass at every level
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 15_views_cut_resistance.rst
 
 Runs 8 to 11, 13, 15, 16, 22, 24, 27, 28 and 35 are timed at 0.833 ns. Slack marked (layout tool) is the layout tool's own figure after finishing, where no sign-off timing was run. Run 8 is the sign-off command's timing
 alone, so its hold and overflow are those of the released layout.

@@ -95,6 +95,13 @@ later, on the recorded layouts unchanged; the clone's one
 change was runs/signoff.csv as the record runs wrote it, whose rows of the
 three levels are those committed with the records.
 
+Run 38 checked the release from a fresh clone of commit 8a069da, which
+holds those records (2ec8636 adds only documents to it), with an empty build folder and HOME and nothing changed
+in the clone: `make signoff SIGNOFF_ARGS=--release` at each level, one at a
+time, gave SIGNOFF PASS isernia, isernia_1200 and isernia_compact, 30 passed each, with all 18 project steps passing at each
+level and the same routed DEFs and figures as runs 34 to 36
+(runs/15_views_cut_resistance.rst).
+
 The routed DEFs of the three levels equal those of the layout attempts that
 met the routing rule (runs 33, 28 and 30), byte for byte, and CI (`make
 test`) passed on a fresh clone of the same commit (26 passed, 0 failed).
@@ -172,15 +179,27 @@ Open and known weak points:
   flight is, and must be sent again after the next start command.
 - The timing models assume the constraints' BUFx2 at every input and 5 fF
   at every output; a chip that drives a pin otherwise should time the pin's
-  wire from the SPEF. Below the comparison's 1.0 ps tolerance the models
-  stay optimistic by up to 0.53 ps (the compact level's `shift` model at FF, `m_result_tvalid` from `rst_n` through the bypass); the rests were not traced.
-- The views time the block on their own extraction of the final database,
-  which is the hand-off SPEF. The layout's final SPEF, written in the
-  finishing session, has the same total capacitance but other RC networks,
-  and on it the grade's `func` model read up to 15.4 ps optimistic at SS.
-  The sign-off command's extraction reads 8% less capacitance, and against
-  it the same model read up to 19.9 ps optimistic (`m_result_tdata[200]`,
-  SS). The model is compared only on the hand-off SPEF.
+  wire from the SPEF. Below the comparison's 1.0 ps tolerance release 2.0's
+  models stay optimistic by up to 0.53 ps (the compact level's `shift` model
+  at FF, `m_result_tvalid` from `rst_n` through the bypass), and the models
+  with cut resistance by up to 0.69 ps at the same arc; the rests were not
+  traced.
+- Release 2.0's hand-off SPEF takes every via as a short, because the
+  stack's technology LEF gives the cut layers no resistance, and its summed
+  wire resistance is half that of the sign-off command's extraction. Against
+  the flat block timed on the sign-off extraction, release 2.0's models read
+  up to 16.8 ps optimistic (run 39, runs/15_views_cut_resistance.rst). After
+  the release, the views step sets each cut's resistance from the stack's
+  RC file; the models then agree with the flat block on the hand-off SPEF
+  within 0.69 ps at every level, and against the sign-off
+  extraction, which still reads 8% less capacitance, they read up to
+  19.9 ps optimistic, in both directions port by port, a cause not
+  traced. The models are judged only on the hand-off SPEF. The layout
+  stages (route, ECO, finish) still extract without cut resistance, so
+  their repair, their final SPEF and the hold-wire-share check take vias as
+  shorts, while sign-off times with them and passes; changing that changes
+  every layout and is left for the next respin. No whole `make signoff` ran
+  on the commit that changed the views (b95250d).
 - The window band between the bank rows stands above the mean density at
   the two full-size levels (53.3% against 45.5% at `isernia`, 57.9% against
   45.6% at the grade) with no global-route overflow; the plan's rule for
@@ -263,7 +282,7 @@ cell in every view is `isernia`.
 | Liberty timing model of `func` at SS, TT and FF | `isernia_slow.lib`, `isernia_typical.lib`, `isernia_fast.lib` |
 | Liberty timing model of `shift` at SS, TT and FF | `isernia_shift_slow.lib`, `isernia_shift_typical.lib`, `isernia_shift_fast.lib` |
 | Netlist with the scan chains | `isernia.v` |
-| Parasitics at each corner | `isernia_slow.spef`, `isernia_typical.spef`, `isernia_fast.spef` |
+| Parasitics at each corner, each via at the cut resistance of the stack's RC file (release 2.0's views took vias as shorts) | `isernia_slow.spef`, `isernia_typical.spef`, `isernia_fast.spef` |
 | Constraints of each mode at SS and FF, written by the sign-off timer and read back against the block's own | `isernia_func_slow.sdc`, `isernia_func_fast.sdc`, `isernia_shift_slow.sdc`, `isernia_shift_fast.sdc`, `readback_func/sdc_readback.txt`, `readback_shift/sdc_readback.txt` |
 | Stack script | `flow/stack.tcl` (`make kit` writes the seven-layer kit into build/kit) |
 | Per-layer count of reserved, power and signal tracks | `track_count.txt` (`make check-layout-targets`) |
