@@ -104,7 +104,9 @@ level and the same routed DEFs and figures as runs 34 to 36
 
 The routed DEFs of the three levels equal those of the layout attempts that
 met the routing rule (runs 33, 28 and 30), byte for byte, and CI (`make
-test`) passed on a fresh clone of the same commit (26 passed, 0 failed).
+test`) passed on a fresh clone of the same commit (26 passed, 0 failed),
+as it did on a fresh clone of commit 8cdef71, which holds the views change
+and the records of runs 37 to 39.
 
 No check of the sign-off command is listed as pending, and no limit was
 changed. The RTL holds release 1.2's function as written source, with no
