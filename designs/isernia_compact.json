@@ -66,7 +66,9 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=resets",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=start_status",
+      "+test=partition"
     ]
   },
   "spec": "doc/specification.rst",

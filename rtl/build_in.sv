@@ -89,8 +89,9 @@ module build_in (
   logic [1:0][1:0]  fifo_kind;
   logic [1:0]       fifo_last;
 
-  assign push = s_build_tvalid && ready;
-  assign s_build_tready = ready;
+  // no transfer is taken while the logic behind the port is in reset
+  assign s_build_tready = ready & ~rst;
+  assign push = s_build_tvalid && s_build_tready;
   assign port_start = s_build_tuser == BEAT_COMMAND && s_build_tdata[3:0] == OPCODE_START;
   assign count_next = fifo_count + {1'b0, push} - {1'b0, pop};
 
@@ -427,9 +428,15 @@ module build_in (
     end
   end
 
+  // A start command changes STATUS at one edge, the one that leaves START:
+  // until then ARM and START show the phase and probe enable of the state
+  // before it, although probing is already stopped.
+  logic status_enable;
+
+  assign status_enable = probe_enable | (loaded & (state == ARM | state == START));
+
   always_comb begin
     case (state)
-      START,
       BUILD: phase = 3'd1;
       BUILD_WAIT: phase = 3'd2;
       BITMAP_CLEAR,
@@ -438,12 +445,13 @@ module build_in (
       PROBE,
       PROBE_WAIT: phase = 3'd4;
       PROBING: phase = 3'd5;
-      ARM: phase = loaded ? 3'd5 : 3'd0;
+      ARM,
+      START: phase = loaded ? 3'd5 : 3'd0;
       default: phase = 3'd0;
     endcase
   end
 
-  assign status_words[15:0] = {2'd0, batch_open, probe_enable, load_id, rebuild_count, load_failed, phase};
+  assign status_words[15:0] = {2'd0, batch_open, status_enable, load_id, rebuild_count, load_failed, phase};
   // the refused zero key, ERRORS[4], is flagged on the ring side
   assign status_words[31:16] = {10'd0, errors[4], 1'b0, errors[3:0]};
   assign status_words[47:32] = dropped;

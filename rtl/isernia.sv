@@ -96,6 +96,7 @@ module isernia (
   logic              batch_open;
   logic              load_failed;
   logic [3:0]        load_id;
+  logic [4:0]        load_partition;
 
   logic [3:0]        load_xlat_ce;
   logic [3:0]        load_xlat_we;
@@ -142,6 +143,7 @@ module isernia (
     .probe_discard  (probe_discard),
     .load_failed    (load_failed),
     .load_id        (load_id),
+    .load_partition (load_partition),
     .status_words   (status_words),
     .xlat_ce        (load_xlat_ce),
     .xlat_we        (load_xlat_we),
@@ -177,6 +179,7 @@ module isernia (
     .probe_discard   (probe_discard),
     .load_failed     (load_failed),
     .load_id         (load_id),
+    .load_partition  (load_partition),
     .cfg_partition   (cfg_partition),
     .probe_idle      (probe_idle),
     .batch_open      (batch_open),

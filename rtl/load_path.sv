@@ -19,6 +19,7 @@ module load_path (
   output logic             probe_discard,
   output logic             load_failed,
   output logic [3:0]       load_id,
+  output logic [4:0]       load_partition,
   output logic [127:0]     status_words,
 
   output logic [3:0]       xlat_ce,
@@ -35,7 +36,6 @@ module load_path (
 
   // sequencer to hasher feed
   logic        load_start;
-  logic [4:0]  load_partition;
   logic        feed_valid;
   logic [63:0] feed_value;
   logic [17:0] feed_tag;

@@ -8,6 +8,7 @@ module probe_window #(
   input  logic             probe_enable,
   input  logic             load_failed,
   input  logic [3:0]       load_id,
+  input  logic [4:0]       load_partition,
 
   input  logic             in_valid,
   input  logic [3:0][15:0] in_code,
@@ -140,9 +141,12 @@ module probe_window #(
 
   assign young = {3'b000, write_history[0]} + {3'b000, write_history[1]} + {3'b000, write_history[2]} + {3'b000, write_history[3]};
 
+  // A row reads the banks only for a code of the load's partition, which may
+  // differ from PARTITION after a write or a ring reset; any other code has
+  // no probe-side entry in the load and answers as no match.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      new_read[lane] = in_keep[lane] & ~in_error[lane] & ~load_failed;
+      new_read[lane] = in_keep[lane] & ~in_error[lane] & ~load_failed & (in_code[lane][15:11] == load_partition);
     end
   end
 

@@ -65,13 +65,18 @@ module ring_node (
     end
   end
 
-  // forward with the hop count decremented
+  // forward with the hop count decremented; no word leaves while the node
+  // is in reset
+  logic out_valid;
+
+  assign ring_out_valid = out_valid & ~ring_rst;
+
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
-      ring_out_valid <= 1'b0;
-      ring_out_data  <= '0;
+      out_valid     <= 1'b0;
+      ring_out_data <= '0;
     end else begin
-      ring_out_valid <= ring_in_valid;
+      out_valid <= ring_in_valid;
       if (header_word)
         ring_out_data <= {ring_in_data[15], ring_in_data[14:10] - 5'd1, ring_in_data[9:0]};
       else if (register_read)

@@ -412,7 +412,9 @@ module isernia_tb;
     row[79:76] = 4'(load_id);
     row[74] = (code[15:11] != slice_partition);
     row[75] = load_failed;
-    if (!row[74] && !row[75] && model_probe_used[code[10:0]]) begin
+    // probe-side entries are taken only for the load's partition, so a code
+    // of another partition has none, whatever PARTITION holds now
+    if (!row[74] && !row[75] && code[15:11] == load_partition && model_probe_used[code[10:0]]) begin
       value = model_probe_value[code[10:0]];
       if (model_value_index.exists(value)) begin
         index = model_value_index[value];
@@ -691,7 +693,6 @@ module isernia_tb;
 
   // core clock domain
   logic [SYNC_STAGES-1:0] core_sync = '1;
-  bit core_reset_previous = 1'b0;
   bit core_pin_previous = 1'b0;
   bit core_checking = 1'b0;
   logic [SYNC_STAGES-1:0] ring_pin_sync = '1;
@@ -726,13 +727,22 @@ module isernia_tb;
       batch_cut = 1'b0;
     end
 
-    // ports closed in reset
-    if (core_reset_previous) begin
-      if (s_build_tready !== 1'b0)
+    // Ports closed in reset, from the first edge at which the design's reset
+    // is in effect: the third rising edge after rst_n falls, or in test mode
+    // every edge with rst_n low. A beat transferred at such an edge is lost
+    // by the block and fails here.
+    if (reset_now) begin
+      if (s_build_tvalid && s_build_tready === 1'b1)
+        fail("build beat transferred at an edge at which the core is in reset");
+      else if (s_build_tready !== 1'b0)
         fail("s_build_tready high while the core is in reset");
-      if (s_probe_tready !== 1'b0)
+      if (s_probe_tvalid && s_probe_tready === 1'b1)
+        fail("probe beat transferred at an edge at which the core is in reset");
+      else if (s_probe_tready !== 1'b0)
         fail("s_probe_tready high while the core is in reset");
-      if (m_result_tvalid !== 1'b0)
+      if (m_result_tvalid !== 1'b0 && m_result_tready)
+        fail("result beat transferred at an edge at which the core is in reset");
+      else if (m_result_tvalid !== 1'b0)
         fail("m_result_tvalid high while the core is in reset");
     end
 
@@ -761,7 +771,6 @@ module isernia_tb;
     end
 
     drive_sources();
-    core_reset_previous = reset_now;
     core_sync = {core_sync[SYNC_STAGES-2:0], rst_n};
     ring_pin_sync = {ring_pin_sync[SYNC_STAGES-2:0], ring_rst_n};
     core_pin_previous = rst_n;
@@ -769,7 +778,6 @@ module isernia_tb;
 
   // ring clock domain
   logic [SYNC_STAGES-1:0] ring_sync = '1;
-  bit          ring_reset_previous = 1'b0;
   bit          ring_pin_previous = 1'b0;
   bit          ring_checking = 1'b0;
   bit          ring_expect_valid = 1'b0;
@@ -802,7 +810,10 @@ module isernia_tb;
     ignore = !ring_rst_n || reset_now;
     if (!ring_rst_n && ring_pin_previous)
       model_ring_reset();
-    if (ring_reset_previous && ring_out_valid !== 1'b0)
+    // ring_out_valid low from the first edge at which the node's reset is in
+    // effect: the third rising edge after ring_rst_n falls, or in test mode
+    // every edge with ring_rst_n low
+    if (reset_now && ring_out_valid !== 1'b0)
       fail("ring_out_valid high while the ring node is in reset");
 
     if (ignore) begin
@@ -835,7 +846,6 @@ module isernia_tb;
       ring_in_previous = ring_in_valid;
     end
 
-    ring_reset_previous = reset_now;
     ring_sync = {ring_sync[SYNC_STAGES-2:0], ring_rst_n};
     ring_pin_previous = ring_rst_n;
   end
@@ -2342,6 +2352,9 @@ module isernia_tb;
     probe_planned_and_check(20);
     check_registers();
 
+    // a start command offered from the first edge of a core reset
+    reset_first_edge_start();
+
     test_cut_batch();
   endtask
 
@@ -2431,6 +2444,9 @@ module isernia_tb;
     wait_started();
     wait_loaded();
     check_registers();
+
+    // ring words at the first edge of a ring reset
+    ring_reset_first_edge(slice_partition, key);
   endtask
 
   // reset during a key transfer
@@ -2891,6 +2907,177 @@ module isernia_tb;
     check_registers();
   endtask
 
+  // A start command offered from the first edge at which a core reset is in
+  // effect (the third rising edge after rst_n falls, or in test mode the
+  // first one with rst_n low), with the load finished and the probe side
+  // idle, so that s_build_tready is high up to the reset. The command must
+  // wait on the stream and start a load once the reset has ended.
+  task automatic reset_first_edge_start();
+    realtime fall;
+    wait_results();
+    wait_loaded();
+    wait_cycles(4);
+    if (s_build_tready !== 1'b1)
+      fail("s_build_tready low with the load finished and the probe side idle");
+    // the source drives a queued beat at the next edge, and it is offered at the edge after
+    if (test_mode) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+      push_empty_load();
+      @(posedge clk);
+      #(period_ns / 3.0);
+      drive_core_pin(1'b0);
+      fall = $realtime;
+    end else begin
+      @(posedge clk);
+      #(period_ns / 3.0);
+      drive_core_pin(1'b0);
+      fall = $realtime;
+      @(posedge clk);
+      #(period_ns / 4.0);
+      push_empty_load();
+    end
+    release_core_reset(fall, CORE_RESET_CYCLES);
+    wait_started();
+    wait_loaded();
+    if (load_id != 1)
+      fail($sformatf("load id %0d after the start command that waited through the core reset, expected 1", load_id));
+    check_registers();
+  endtask
+
+  // Ring words in every cycle, two-word frames for other nodes, while
+  // ring_rst_n falls between two ring_clk edges. No word may leave from the
+  // first edge at which the node's reset is in effect (the third rising edge
+  // after the pin falls, or in test mode the first one with the pin low).
+  // The words stop before the reset can end, so that no frame is cut at its
+  // end.
+  task automatic ring_reset_first_edge(logic [4:0] slice_partition, logic [63:0] key);
+    realtime fall;
+    wait (ring_requests == ring_completions);
+    @(posedge ring_clk);
+    #1.0;
+    fork
+      begin
+        for (int word = 0; word < 4; word++) begin
+          ring_in_valid = 1'b1;
+          ring_in_data = (word % 2 == 0) ? {1'b1, 5'(1 + $urandom % 30), 10'($urandom)} : 16'($urandom);
+          @(posedge ring_clk);
+          #1.0;
+        end
+        ring_in_valid = 1'b0;
+        ring_in_data = 16'($urandom);
+      end
+      begin
+        @(posedge ring_clk);
+        #(ring_offset());
+        drive_ring_pin(1'b0);
+        fall = $realtime;
+        release_ring_reset(fall, RING_RESET_CYCLES);
+      end
+    join
+    settle();
+    expect_register(REG_PARTITION, 16'h0000, "PARTITION after a ring reset cut through words in every cycle");
+    configure(slice_partition, key);
+    check_registers();
+  endtask
+
+  // STATUS read through the ring as fast as it allows while loads with a few
+  // entries follow one another. A start command changes STATUS at one edge,
+  // so every read shows the state before it or after it: probing enabled
+  // exactly in phase 5, phases in order within a load, a load id that grows
+  // by at most one between reads, and phase 0 only before the first load.
+  bit status_reads_done = 1'b0;
+
+  task automatic read_status_in_turn();
+    logic [15:0] value;
+    int          loads;
+    int          last_id;
+    int          last_phase;
+    int          reads;
+    loads = 0;
+    last_id = 0;
+    last_phase = 0;
+    reads = 0;
+    while (!status_reads_done) begin
+      ring_read(REG_STATUS, value);
+      reads++;
+      if (value[15:14] != 2'd0 || value[2:0] > 3'd5)
+        fail($sformatf("STATUS %h read across start commands is not a state of the block", value));
+      else if (value[12] != (value[2:0] == 3'd5))
+        fail($sformatf("STATUS %h read across start commands: probing enabled %b in phase %0d", value, value[12],
+                       value[2:0]));
+      else if (value[7:3] != 5'd0)
+        fail($sformatf("STATUS %h read across start commands shows rebuilds or a failure in loads with neither",
+                       value));
+      else begin
+        if (int'(value[11:8]) == (last_id + 1) % 16) begin
+          loads++;
+        end else if (int'(value[11:8]) != last_id) begin
+          fail($sformatf("STATUS %h read across start commands: load id %0d after %0d", value, value[11:8], last_id));
+        end else if (int'(value[2:0]) < last_phase) begin
+          fail($sformatf("STATUS %h read across start commands: phase %0d after phase %0d of the same load", value,
+                         value[2:0], last_phase));
+        end
+        if ((loads == 0) != (value[2:0] == 3'd0))
+          fail($sformatf("STATUS %h read across start commands: phase %0d after %0d loads", value, value[2:0],
+                         loads));
+        last_id = int'(value[11:8]);
+        last_phase = int'(value[2:0]);
+      end
+    end
+    if (reads < 100)
+      fail($sformatf("only %0d STATUS reads across the start commands", reads));
+    $display("STATUS read %0d times across %0d loads", reads, loads);
+  endtask
+
+  task automatic test_start_status();
+    logic [4:0] slice_partition;
+    slice_partition = 5'(1 + $urandom % 31);
+    configure(slice_partition, random_key());
+    status_reads_done = 1'b0;
+    fork
+      read_status_in_turn();
+      begin
+        for (int load = 0; load < 150; load++)
+          queue_random_load(1 + $urandom % 4, 1 + $urandom % 4, 1);
+        wait_build_sent();
+        wait_loaded();
+        wait_ring_cycles(20);
+        status_reads_done = 1'b1;
+      end
+    join
+    check_registers();
+  endtask
+
+  // A probe code whose partition is PARTITION but not the load's, after a
+  // PARTITION write and after a ring reset alone: the load has no probe-side
+  // entry for it, so its row has no match, index and bitmap zero, and no
+  // partition error once PARTITION has reached the core.
+  task automatic test_partition_probe();
+    logic [63:0] value;
+    configure(5'd27, random_key());
+    value = fresh_value();
+    push_start(0);
+    push_entry(KIND_BUILD, 16'h36DE, value, 1'b0);
+    push_end_of_part(KIND_BUILD);
+    push_entry(KIND_BITMAP, 16'h36DE, random_value(), 1'b1);
+    push_entry(KIND_PROBE, 16'hDBEA, value, 1'b1);
+    wait_started();
+    wait_loaded();
+    push_probe(16'hDBEA, 16'd0, 16'd0, 16'd0, 4'b0001, 1'b1);
+    wait_results();
+    ring_write(REG_PARTITION, 16'd6);
+    wait_cycles(int'(PARTITION_SETTLE_CYCLES));
+    push_probe(16'h33EA, 16'd0, 16'd0, 16'd0, 4'b0001, 1'b1);
+    wait_results();
+    ring_reset_pulse(RING_RESET_CYCLES);
+    settle();
+    wait_cycles(int'(PARTITION_SETTLE_CYCLES));
+    push_probe(16'h03EA, 16'd0, 16'd0, 16'd0, 4'b0001, 1'b1);
+    wait_results();
+    check_registers();
+  endtask
+
   // reset synchronizers bypassed
   task automatic test_reset_bypass();
     logic [4:0]  slice_partition;
@@ -2909,18 +3096,8 @@ module isernia_tb;
     test_mode = 1'b1;
     expect_register(REG_PARTITION, 16'(slice_partition), "PARTITION in test mode");
 
-    // core reset takes effect at the next edge
-    @(posedge clk);
-    #(core_offset());
-    drive_core_pin(1'b0);
-    @(posedge clk);
-    #(period_ns / 4.0);
-    if (s_build_tready !== 1'b0 || s_probe_tready !== 1'b0)
-      fail($sformatf("test mode: s_build_tready %b s_probe_tready %b one edge after rst_n fell, expected 0",
-                     s_build_tready, s_probe_tready));
-    repeat (CORE_RESET_CYCLES) @(posedge clk);
-    #(core_offset());
-    drive_core_pin(1'b1);
+    // the core reset takes effect at the first edge with rst_n low, where a start command is offered
+    reset_first_edge_start();
 
     // load and probe as in mission mode
     queue_batch(3, 0, 1'b1);
@@ -2933,6 +3110,9 @@ module isernia_tb;
     // core reset alone in mid-batch, with the start command sent first and with the rest sent at once
     cut_batch(3, 6, CUT_START_FIRST);
     cut_batch(3, 6, CUT_REST_FIRST);
+
+    // ring words at the first edge with ring_rst_n low
+    ring_reset_first_edge(slice_partition, key);
 
     // ring reset alone and both resets in mid-batch
     ring_reset_in_test_mode(slice_partition, key);
@@ -2993,6 +3173,8 @@ module isernia_tb;
       "reset_edges": test_reset_edges();
       "ring_reset": test_ring_reset();
       "test_mode": test_reset_bypass();
+      "start_status": test_start_status();
+      "partition": test_partition_probe();
       "resets": begin
         watchdog_ns = 800000.0;
         test_resets();
