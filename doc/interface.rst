@@ -189,8 +189,9 @@ Build stream
      - Probe-side entry
      - [63:0] value, [79:64] probe code
 
-The unused bits ([127:4] of a command and [127:80] of the other kinds) are
-sent as zero and ignored.
+The unused bits ([127:4] of a start command, [127:10] and [7:4] of an
+end-of-part command, and [127:80] of the other kinds) are sent as zero and
+ignored.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +228,8 @@ words and probe-side entries. The load phase is read in STATUS[2:0].
      - Idle
      - Start command. Other beats are dropped
      - Once the configuration has reached the core, while the probe side is
-       idle
+       idle. The ready follows the probe side one cycle late, and a start
+       command taken in that cycle waits
    * - 1
      - Build
      - Build-side entries and end-of-part commands
@@ -247,7 +249,8 @@ words and probe-side entries. The load phase is read in STATUS[2:0].
    * - 5
      - Probing
      - Start command. Other beats are dropped
-     - While the probe side is idle
+     - While the probe side is idle. The ready follows the probe side one
+       cycle late, and a start command taken in that cycle waits
 
 Within these times the ready follows the rate at which the block takes
 beats. After a start command or a beat with ``tlast`` is accepted, it stays
@@ -298,20 +301,28 @@ A start command takes effect in phase 0 or 5 once two conditions hold:
 While the start command waits, no build beat behind it is accepted. When it
 takes effect it copies the programmed key into the active key, adds one to
 the load id, clears ENTRIES, the rebuild count and the load-failed flag,
-disables probing and moves to phase 1. ``s_probe_tready`` then stays low
+disables probing and moves to phase 1. STATUS, ENTRIES and ACTIVE_KEY show
+all of these changes from one edge on, so each read shows the state before the
+start command or the state after it. ``s_probe_tready`` then stays low
 until the new load reaches phase 5.
 
 Build, bitmap and probe-entry parts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each accepted build-side entry is hashed and inserted into the table, and
-counts in ENTRIES. After the build part the block finishes the inserts, and
-rebuilds the table under a new key if one overflowed, before phase 3 begins.
-STATUS[7:4] gives the number of rebuilds of the current load, at most 8. If
-the eighth rebuild also overflows, the load fails and STATUS[3] is set. The
-rest of a failed load is drained. Build-side entries that arrive after the
-failure are not inserted but still count in ENTRIES, so that ENTRIES does not
-depend on when the last rebuild ended. The bitmap words and probe-side
+counts in ENTRIES. An overflow rebuilds the table under a new key as soon as
+the inserts in flight have finished, within the build part, and later
+entries of the part are inserted into the rebuilt table. Phase 3 begins once
+every insert and rebuild has finished. Which entries accepted behind the
+overflowing one are reinserted by the rebuild, and which are inserted after
+it, is free, so for a value sent twice the index returned and the rebuild
+count can depend on the beat timing. STATUS[7:4] gives the number of
+rebuilds of the current load, at most 8. If the eighth rebuild also
+overflows, the load fails and STATUS[3] is set. The rest of a failed load is
+drained. Build-side entries that arrive after the failure are not inserted
+but still count in ENTRIES, so that ENTRIES does not depend on when the last
+rebuild ended, and one with a build code of another partition or with bits
+[15:14] set counts in DROPPED without setting an ERRORS bit. The bitmap words and probe-side
 entries of a failed load end their part with ``tlast`` as usual, but are not
 written, and each counts in DROPPED without setting an ERRORS bit.
 
@@ -778,15 +789,16 @@ Requests that meet
    * - The same build-side index in two build-side entries
      - Both values are inserted and return that index. The staging copy keeps
        the later value, so after a rebuild only the later value is in the
-       table
+       table, and entries after the rebuild are inserted on top
    * - Two bitmap words for one build-side index
      - The later word is kept
    * - Two probe-side entries for one probe code
      - The later entry is kept
    * - An overflow during a load
-     - ``s_build_tready`` stays low after the build part until the rebuilds
-       end. Rows are as if the table had been built under the final active
-       key
+     - No entry is inserted while a rebuild runs, so ``s_build_tready`` falls
+       once the block's two-beat input slice is full, and after the build part
+       it stays low until the rebuilds end. Rows are as if the table had been
+       built under the final active key
    * - A key write through the ring during a load
      - The load keeps its active key, which was copied at its start command.
        The new key applies from the next start command

@@ -34,7 +34,14 @@ count each. An insert goes to the less full of b1 = h[7:0] and b2 = h[15:8],
 to b1 on a tie, and overflows when both are full. A lookup compares only the
 ways below the fill count, in the order b1 ways 0 to 3, then b2 ways 0 to 3.
 
-An overflow leads to a rebuild after the build part. The active key becomes
+In the block an overflow rebuilds the table as soon as the inserts in flight
+have finished, within the build part, and later entries of the part are
+inserted into the rebuilt table; phase 3 begins once every insert and
+rebuild has finished. The model stops inserting at an overflow and rebuilds
+at the end of the build part, with every staged index. Its rows are the
+block's where no value or index is sent twice and neither fails the load,
+but its rebuild count can differ from the block's, which can depend on the
+beat timing. At each rebuild the active key becomes
 key x C mod F(x) with C = 0x9E3779B97F4A7C15, the fill counts are cleared,
 and the staged indices are reinserted in ascending order, each with the value
 staged last for it. The ninth overflow of a load marks it failed, and the rest

@@ -870,8 +870,11 @@ Speed grade isernia_1200
 
 ``isernia_1200`` is a faster grade of the released block. It has the same RTL,
 testbench, ports, pin positions, macros, outline, grid and reserved tracks as
-``isernia``, and the same cycle behaviour: a probe latency of 8 cycles, 3.24
-codes per cycle on uniform codes and 4 on a hot code. Its core clock is
+``isernia``, and the same cycle behaviour: a probe latency of 8 cycles, 3.20
+codes per cycle sustained on uniform codes (8,192 beats counted from the
+1,024th, section Throughput of Models; the testbench's workload
+run of 512 beats, counted from the first handshake, gives 3.24) and 4 on a
+hot code. Its core clock is
 833 ps (1.20 GHz) at SS, 0.63 V, 100 C, with the same 30 ps setup and 8 ps
 hold uncertainty. The port budgets keep their values in ps, the ring clock
 and scan shift stay at 100 MHz, SLVT may take at most 32% of the cells, and
