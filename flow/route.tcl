@@ -53,7 +53,6 @@ foreach cell [all_registers -cells] {
     lappend arbiter $cell
   }
 }
-set address_nets [get_nets -of_objects $bank_addresses]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
@@ -61,6 +60,8 @@ foreach mode $modes {
   set_mode $mode
   set_false_path -hold -from $arbiter -to $bank_addresses
 }
+# the nets are taken after the setup repair, which may have replaced them
+set address_nets [get_nets -of_objects $bank_addresses]
 set_dont_touch $address_nets
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 unset_dont_touch $address_nets

@@ -96,15 +96,16 @@ PLACE_DENSITY     := 0.62
 UNIT_REGIONS      :=
 # a crowded box of the core, in um, and the sites of padding that its cells
 # get: the window band between the bank rows, whose density stood above the
-# mean and where global routing overflowed
+# mean and where global routing overflowed, at both full-size levels
 PAD_BOX           := 100.44 47.52 156.60 100.56 1
-ifeq ($(LEVEL),isernia_1200)
-PAD_BOX           :=
-endif
 ifeq ($(LEVEL),isernia_compact)
 PLACE_DENSITY     := 0.76
 UNIT_REGIONS      := u_load.u_hasher 35.64 10.80 83.16 47.52
-PAD_BOX           := 83.16 47.52 137.80 83.28 1
+# the band from about 8 um west of the window logic, where the compact
+# level's global routing overflowed at x 77 um, to the core's east edge,
+# where it overflowed at x 153 um once the box began at 75.60 um, as
+# isernia's box reaches it
+PAD_BOX           := 75.60 47.52 156.60 83.28 1
 endif
 
 # Spare cells for later metal changes are placed with the logic, before
