@@ -3038,8 +3038,12 @@ module isernia_tb;
     fork
       read_status_in_turn();
       begin
-        for (int load = 0; load < 150; load++)
+        // one load queued per cycle, far ahead of the block, so that the
+        // simulator's active region is not asked to settle 150 handshakes
+        for (int load = 0; load < 150; load++) begin
           queue_random_load(1 + $urandom % 4, 1 + $urandom % 4, 1);
+          @(posedge clk);
+        end
         wait_build_sent();
         wait_loaded();
         wait_ring_cycles(20);
