@@ -66,9 +66,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=resets",
-      "+test=test_mode",
-      "+test=start_status",
-      "+test=partition"
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2140,6 +2140,11 @@ module isernia_tb;
     code = {slice_partition, 11'd17};
     push_probe(code, probe_code(17), code, probe_code(18), 4'b1111, 1'b1);
     wait_results();
+
+    // STATUS read back to back across start commands, and a probe code of
+    // PARTITION outside the load's partition
+    start_status_reads();
+    partition_probe();
   endtask
 
   // A batch cut by a core reset is closed by the sender with an empty batch.
@@ -2991,46 +2996,49 @@ module isernia_tb;
   task automatic read_status_in_turn();
     logic [15:0] value;
     int          loads;
+    int          first_loads;
     int          last_id;
     int          last_phase;
     int          reads;
-    loads = 0;
-    last_id = 0;
-    last_phase = 0;
+    // from the model's state, with the block idle; the load before the first
+    // start command may show rebuilds or a failure
+    loads = starts_since_reset;
+    first_loads = loads;
+    last_id = load_id;
+    last_phase = (phase == PHASE_READY) ? 5 : 0;
     reads = 0;
     while (!status_reads_done) begin
       ring_read(REG_STATUS, value);
       reads++;
-      if (value[15:14] != 2'd0 || value[2:0] > 3'd5)
+      if (value[15:14] != 2'd0 || value[2:0] > 3'd5) begin
         fail($sformatf("STATUS %h read across start commands is not a state of the block", value));
-      else if (value[12] != (value[2:0] == 3'd5))
+        continue;
+      end
+      if (value[12] != (value[2:0] == 3'd5))
         fail($sformatf("STATUS %h read across start commands: probing enabled %b in phase %0d", value, value[12],
                        value[2:0]));
-      else if (value[7:3] != 5'd0)
+      if (int'(value[11:8]) == (last_id + 1) % 16)
+        loads++;
+      else if (int'(value[11:8]) != last_id)
+        fail($sformatf("STATUS %h read across start commands: load id %0d after %0d", value, value[11:8], last_id));
+      else if (int'(value[2:0]) < last_phase)
+        fail($sformatf("STATUS %h read across start commands: phase %0d after phase %0d of the same load", value,
+                       value[2:0], last_phase));
+      if ((loads == 0) != (value[2:0] == 3'd0))
+        fail($sformatf("STATUS %h read across start commands: phase %0d after %0d loads since the core reset",
+                       value, value[2:0], loads));
+      if (loads != first_loads && value[7:3] != 5'd0)
         fail($sformatf("STATUS %h read across start commands shows rebuilds or a failure in loads with neither",
                        value));
-      else begin
-        if (int'(value[11:8]) == (last_id + 1) % 16) begin
-          loads++;
-        end else if (int'(value[11:8]) != last_id) begin
-          fail($sformatf("STATUS %h read across start commands: load id %0d after %0d", value, value[11:8], last_id));
-        end else if (int'(value[2:0]) < last_phase) begin
-          fail($sformatf("STATUS %h read across start commands: phase %0d after phase %0d of the same load", value,
-                         value[2:0], last_phase));
-        end
-        if ((loads == 0) != (value[2:0] == 3'd0))
-          fail($sformatf("STATUS %h read across start commands: phase %0d after %0d loads", value, value[2:0],
-                         loads));
-        last_id = int'(value[11:8]);
-        last_phase = int'(value[2:0]);
-      end
+      last_id = int'(value[11:8]);
+      last_phase = int'(value[2:0]);
     end
     if (reads < 100)
       fail($sformatf("only %0d STATUS reads across the start commands", reads));
-    $display("STATUS read %0d times across %0d loads", reads, loads);
+    $display("STATUS read %0d times up to %0d loads since the core reset", reads, loads);
   endtask
 
-  task automatic test_start_status();
+  task automatic start_status_reads();
     logic [4:0] slice_partition;
     slice_partition = 5'(1 + $urandom % 31);
     configure(slice_partition, random_key());
@@ -3057,7 +3065,7 @@ module isernia_tb;
   // PARTITION write and after a ring reset alone: the load has no probe-side
   // entry for it, so its row has no match, index and bitmap zero, and no
   // partition error once PARTITION has reached the core.
-  task automatic test_partition_probe();
+  task automatic partition_probe();
     logic [63:0] value;
     configure(5'd27, random_key());
     value = fresh_value();
@@ -3177,8 +3185,6 @@ module isernia_tb;
       "reset_edges": test_reset_edges();
       "ring_reset": test_ring_reset();
       "test_mode": test_reset_bypass();
-      "start_status": test_start_status();
-      "partition": test_partition_probe();
       "resets": begin
         watchdog_ns = 800000.0;
         test_resets();
