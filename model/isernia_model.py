@@ -172,6 +172,7 @@ class Slice:
             self.batch_open = False
         self.failed = False
         self.load_id = 0
+        self.load_partition = 0
         self.rebuilds = 0
         self.entries = 0
         self.errors &= ERROR_ZERO_KEY
@@ -226,7 +227,7 @@ class Slice:
             self.drop(0)
             status = "dropped"
         elif kind in (KIND_BUILD, KIND_BITMAP):
-            if (code >> 14) or ((code >> 9) & 0x1F) != self.partition:
+            if (code >> 14) or ((code >> 9) & 0x1F) != self.load_partition:
                 self.drop(ERROR_BUILD_CODE)
                 status = "dropped"
             elif kind == KIND_BUILD:
@@ -234,7 +235,7 @@ class Slice:
             else:
                 index = code & 0x1FF
                 self.bitmap[index & 3][index >> 2] = value
-        elif (code >> 11) != self.partition:
+        elif (code >> 11) != self.load_partition:
             self.drop(ERROR_PROBE_PARTITION)
             status = "dropped"
         else:
@@ -250,6 +251,8 @@ class Slice:
         self.failed = False
         self.overflow = False
         self.load_id = (self.load_id + 1) & 0xF
+        # the load judges its entries under the partition held at its start
+        self.load_partition = self.partition
         self.rebuilds = 0
         self.entries = 0
         self.active_key = self.key
@@ -326,6 +329,9 @@ class Slice:
             return (1 << 74) | (int(self.failed) << 75) | (self.load_id << 76)
         if self.failed:
             return (1 << 75) | (self.load_id << 76)
+        # the load took probe-side entries only for its own partition
+        if ((code >> 11) & 0x1F) != self.load_partition:
+            return self.load_id << 76
         address = code & 0x7FF
         word = self.xlat[(address >> 1) & 3][address >> 3]
         entry = (word >> (16 * (address & 1))) & 0xFFFF
@@ -547,7 +553,8 @@ class ProbeWindow:
             row = Row(lane, codes[lane])
             if not keep[lane]:
                 row.state = DONE
-            elif ((row.code >> 11) & 0x1F) != self.slice.partition or failed:
+            elif (((row.code >> 11) & 0x1F) != self.slice.partition or failed
+                  or ((row.code >> 11) & 0x1F) != self.slice.load_partition):
                 row.error = self.slice.row(row.code)
                 row.state = DONE
             else:
@@ -796,6 +803,19 @@ def selftest(arguments):
     checks.expect(slice_.probe_enable, "empty parts end with the end-of-part command")
     result = slice_.probe_beat([PARTITION << 11] * 4, [True] * 4, True)
     checks.expect(result[0] == sum((1 << 76) << (80 * lane) for lane in range(4)), "empty load gives no match")
+
+    # a probe code of PARTITION outside the load's partition has no entry,
+    # after a PARTITION write and after a ring reset
+    slice_ = Slice()
+    slice_.ring_write(0x04, 27)
+    value = 0x0123456789ABCDEF
+    slice_.load(load_beats([(0x36DE, value)], [(0x36DE, 0xB)], [(0xDBEA, value)]))
+    checks.expect(slice_.row(0xDBEA) == (1 << 76) | (1 << 73) | (0x0DE << 64) | 0xB,
+                  "probe code of the load's partition answers its entry")
+    slice_.ring_write(0x04, 6)
+    checks.expect(slice_.row(0x33EA) == 1 << 76, "code of PARTITION outside the load's partition has no match")
+    slice_.ring_reset()
+    checks.expect(slice_.row(0x03EA) == 1 << 76, "the same after a ring reset")
 
     # wrong kinds, other partitions and stale beats
     slice_ = Slice()
