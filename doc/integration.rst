@@ -155,8 +155,9 @@ the worst optimism are taken over the three corners, and a negative
 optimism means that every port of the group is pessimistic by at least that
 much. The comparison fails on optimism beyond 1.0 ps. The figures below are
 those of the ``func`` model of release 1.4 at ``isernia``, in ps, from run 23
-(runs/13_port_wires.rst). Release 2.0's worst optimism and largest
-pessimism of each level and mode are given in runs/14_release_2_0.rst.
+(runs/13_port_wires.rst). The worst optimism and largest pessimism of each
+level and mode are given for release 2.0 in runs/14_release_2_0.rst and for
+release 2.1 in runs/16_release_2_1.rst.
 
 .. list-table::
    :header-rows: 1
@@ -558,30 +559,31 @@ Scan
      - Clock
      - Input
      - Output
-     - Length in release 2.0 (all three levels)
-   * - 0, 1, 3, 5
+     - Length in release 2.1 (all three levels)
+   * - 0 to 5
      - ``clk``
      - ``scan_in[i]``
      - ``scan_out[i]``
-     - 1,231
-   * - 2, 4, 6
+     - 1,237
+   * - 6
      - ``clk``
-     - ``scan_in[i]``
-     - ``scan_out[i]``
-     - 1,232
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - 1,238
    * - 7
      - ``ring_clk``
      - ``scan_in[7]``
      - ``scan_out[7]``
      - 369
 
-The chains hold 8,989 flip-flops at every level. In release 1.4 ``isernia``
-and ``isernia_1200`` held 8,987, because the two flip-flops of
-``u_ring_active_sync`` were on no chain. They are now on a ``clk`` chain at
-every level, the first stage shifting into the second (chain 2 at
-``isernia``, 3 at ``isernia_1200`` and 4 at ``isernia_compact``), so the
-tester's chain lengths change at the two full-size levels. The chain of each
-flip-flop is listed in the layout's scan report (layout/reports/scan_chains.txt).
+The chains hold 9,029 flip-flops at every level. Release 2.0 held 8,989:
+the partition bits of the probe input's two code registers, 40 flip-flops,
+are kept since release 2.1, because the window compares them with the
+load's partition. The two flip-flops of ``u_ring_active_sync`` are on a
+``clk`` chain at every level, the first stage shifting into the second
+(chain 3 at ``isernia`` and ``isernia_1200``, chain 0 at
+``isernia_compact``). The chain of each flip-flop is listed in the layout's
+scan report (layout/reports/scan_chains.txt).
 
 Shift runs at 100 MHz on both clocks, with ``test_mode`` at 1 throughout the
 test and ``scan_en`` high while shifting. ``test_mode`` bypasses the two
@@ -671,7 +673,7 @@ centres move to 146.880 µm − y, and the M7 centres stay.
      - 174.971 µm long, 0.288 µm wide
    * - Current on each rail
      - 125.7 mA
-     - 88.01 mW at 0.70 V, the sign-off power of the workload at TT
+     - 87.98 mW at 0.70 V, the sign-off power of the workload at TT
 
 The sign-off IR check holds each M7 pin at the supply over its whole length,
 so its figure is the drop below M7 alone. Fed at the strap ends, the drop is
@@ -679,8 +681,8 @@ several times the specification's 3%. The figures below come from the
 sign-off IR check on the routed block with its feed points moved to the
 strap ends (``signoff run signoff/isernia_edge_feed_m7.toml --only ir`` and
 ``signoff/isernia_edge_feed.toml``, each with its own output folder, on
-release 2.0's layout in run 37 of runs/14_release_2_0.rst; release 1.0's
-layout gave 17.96% and 10.28%). They are estimates, because the
+release 2.1's layout in run 52 of runs/16_release_2_1.rst; release 2.0's
+layout gave 17.92% and 10.29%, release 1.0's 17.96% and 10.28%). They are estimates, because the
 macro views are typical-only and the macro powers are those of the
 specification. The row with M6 feed points puts them at the present ends of
 the M6 straps and so stands for straps carried to the outline, which would
@@ -697,11 +699,11 @@ add 4 to 6 Ω at each end.
      - 0.86% (6.0 mV)
      - 0.89% (6.2 mV)
    * - Both ends of the M7 straps (the block as built)
-     - 17.89% (125 mV)
-     - 17.92% (125 mV)
+     - 17.95% (126 mV)
+     - 17.97% (126 mV)
    * - Both ends of the M7 and M6 straps
-     - 10.24% (71.7 mV)
-     - 10.29% (72.0 mV)
+     - 10.26% (71.8 mV)
+     - 10.30% (72.1 mV)
 
 The drop of the chip's grid up to the block edges adds to these figures. The
 grid, its share of the tracks and the drop that a denser grid could reach are
@@ -808,10 +810,10 @@ the ports are the same.
 The port budgets are the same in ps, so less is left inside the block (333
 ps for the build and result streams, 423 ps for the probe stream). The
 minimum core reset is 43 ``clk`` cycles (doc/interface.rst). The block
-draws 143.7 mA on each rail, against 125.7 mA for ``isernia``, and fed at the
-ends of its M7 and M6 straps its drop is 11.72% on release 2.0's layout
-(run 37; 11.90% on release 1.1's, doc/specification.rst, section Speed
-grade isernia_1200).
+draws 143.6 mA on each rail, against 125.7 mA for ``isernia``, and fed at the
+ends of its M7 and M6 straps its drop is 11.72% on release 2.1's layout
+(run 52 of runs/16_release_2_1.rst; 11.72% on release 2.0's and 11.90% on
+release 1.1's, doc/specification.rst, section Speed grade isernia_1200).
 
 ``make LEVEL=isernia_1200 model-compare`` compares the grade's models with
 its flat timing as in section Timing model. On the layout recorded in
@@ -830,6 +832,35 @@ less hold at ``s_build_tdata[23]`` than its flat timing at SS (5.6 ps at TT,
 cell and the model's timer drove it from an ideal edge. The model now carries
 7.08 ps more hold there at SS (6.56 and 6.39 ps at TT and FF, section Timing
 model), its worst optimism is 0.3 ps, and the grade's layout is unchanged.
+
+Release 2.1
+-----------
+
+Release 2.1 is a new mask set of all three levels, from RTL that mends four
+faults at the ports and registers. Ports, pin positions, outlines, clocks,
+modes, port budgets, probe latency and the reserved M7 tracks are those of
+release 2.0. The chip sees these changes:
+
+* ``s_build_tready`` is low from the first edge at which a core reset is in
+  effect, and ``ring_out_valid`` from the first edge at which a ring reset
+  is, where release 2.0 let each stay high for one more edge. Both now pass
+  a gate behind the domain's reset, as ``s_probe_tready`` and
+  ``m_result_tvalid`` did, so in test mode the ``shift`` model has arcs from
+  ``rst_n`` to ``s_build_tready`` and from ``ring_rst_n`` to
+  ``ring_out_valid`` through the bypassed synchronizers.
+* STATUS shows every change of a start command at one edge, and a probe
+  code of PARTITION outside the load's partition answers as no match
+  (doc/interface.rst, sections Start command and Build, bitmap and
+  probe-entry parts).
+* The scan chains hold 9,029 flip-flops, 40 more than in release 2.0
+  (section Scan).
+* Every cell placement, the clock tree and the wiring are new. The clock
+  reaches the 650 registers behind the stream ports of ``isernia`` 219.8 to
+  252.0 ps after ``clk`` at SS (mean 244.8 ps, 32.2 ps apart), those of the grade
+  222.3 to 232.3 ps (648 registers, mean 226.6 ps)
+  and those of the compact level 234.1 to 268.1 ps (649 registers, mean
+  248.7 ps), ``make port-clock``. The
+  models carry these latencies.
 
 Release 2.0
 -----------
@@ -915,13 +946,14 @@ release 1.4 it is nowhere more than 0.1 ps optimistic (hold at
 asks more of the chip, are setup at ``s_build_tlast`` (5.7 ps at SS) and
 hold at ``s_probe_tvalid`` (5.5 ps at SS).
 
-The block draws 125.8 mA on each rail (88.04 mW at 0.70 V in the sign-off
+The block draws 126.0 mA on each rail (88.21 mW at 0.70 V in the sign-off
 power run). With the M7 pins held at the supply the drop is 0.88%. Fed at the
 strap ends alone, the sign-off IR check with the feed points of
 ``signoff/isernia_compact_edge_feed_m7.toml`` and
 ``signoff/isernia_compact_edge_feed.toml`` (each in an output folder of its
-own, on release 2.0's layout in run 37; on release 1.3's layout, run 19,
-18.51% and 10.47%) gives:
+own, on release 2.1's layout in run 52 of runs/16_release_2_1.rst; on
+release 2.0's layout 18.48% and 10.44%, on release 1.3's, run 19, 18.51%
+and 10.47%) gives:
 
 .. list-table::
    :header-rows: 1
@@ -934,13 +966,13 @@ own, on release 2.0's layout in run 37; on release 1.3's layout, run 19,
      - 0.86% (6.0 mV)
      - 0.88% (6.2 mV)
    * - Both ends of the M7 straps (the block as built)
-     - 18.25% (128 mV)
-     - 18.48% (129 mV)
+     - 18.30% (128 mV)
+     - 18.53% (130 mV)
    * - Both ends of the M7 and M6 straps
-     - 10.36% (72.5 mV)
-     - 10.44% (73.1 mV)
+     - 10.38% (72.6 mV)
+     - 10.47% (73.3 mV)
 
-These stand beside ``isernia``'s 17.89% and 10.24% (section Power): the
+These stand beside ``isernia``'s 17.95% and 10.26% (section Power): the
 edge-fed drop depends on the current and the outline's aspect ratio, not on
 its size, so the smaller block drops about as much, and the open item of
 edge feed stays open for this level too. The M7 straps keep ``isernia``'s

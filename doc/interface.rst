@@ -808,8 +808,9 @@ Requests that meet
    * - A PARTITION write during a load or while probing
      - A load judges its entries under the partition that the core held at
        its start command. Probe codes are judged under the partition that the
-       core holds when they enter the window, so a write while probing moves
-       the partition error from some beat on. PARTITION is written before the
+       core holds when their beat is accepted, also where the beat then
+       waits behind a stalled output, so a write while probing moves the
+       partition error from some beat on. PARTITION is written before the
        start command
    * - A start command while a probe batch is open or rows are in flight
      - The command waits until the batch's ``tlast`` has been accepted and

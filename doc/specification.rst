@@ -662,7 +662,8 @@ I·R·H / (8·W), where R is the sheet resistance of the vertical straps of one
 net, H is 146.88 µm and W is 182.52 µm. The M7 straps give
 0.401 × 2.688 / 0.032 = 33.7 Ω/sq and the M5 straps 0.463 × 5.376 / 0.120 =
 20.7 Ω/sq, 12.8 Ω/sq together, and the formula gives 162 mV, against the
-125 mV measured on release 2.0 (126 mV on release 1.0), because the M6 straps also spread the load. Holding the
+126 mV measured on release 2.1 (125 mV on release 2.0, 126 mV on release
+1.0), because the M6 straps also spread the load. Holding the
 drop to 21 mV would need about 1.7 Ω/sq, while M7 straps on all free tracks
 give 0.401 × 0.192 / 0.032 = 2.4 Ω/sq.
 
@@ -676,11 +677,11 @@ give 0.401 × 0.192 / 0.032 = 2.4 Ω/sq.
      - Basis
    * - As built, M6 15.8% and M7 7.1% of the free tracks
      - M7 ends
-     - 17.92%
+     - 17.97%
      - sign-off IR check, ``signoff/isernia_edge_feed_m7.toml``
    * - As built, M6 straps taken to the outline
      - M7 and M6 ends
-     - 10.29%
+     - 10.30%
      - sign-off IR check, ``signoff/isernia_edge_feed.toml``, feed points at
        the present M6 ends
    * - M7 straps on 229 tracks of each net (24.7%), M6 as built
@@ -700,8 +701,9 @@ give 0.401 × 0.192 / 0.032 = 2.4 Ω/sq.
 
 All figures are estimates, because the macro views are typical-only and the
 macro powers are those of the specification. The first two rows come from
-release 2.0's layout of ``isernia`` (run 37, runs/14_release_2_0.rst;
-release 1.0's layout gave 17.96% and 10.28%), the third from the
+release 2.1's layout of ``isernia`` (run 52, runs/16_release_2_1.rst;
+release 2.0's layout gave 17.92% and 10.29%, release 1.0's 17.96% and
+10.28%), the third from the
 signed-off layout of commit 29ac56d, and the last two from a sheet model of
 the grid that is not part of the repository. In each edge-fed run the worst
 point lies at a bitmap bank, and these banks draw about 7 mW each. A grid
@@ -872,11 +874,10 @@ Speed grade isernia_1200
 testbench, ports, pin positions, macros, outline, grid and reserved tracks as
 ``isernia``, and the same cycle behaviour: a probe latency of 8 cycles, 3.20
 codes per cycle sustained on uniform codes (8,192 beats counted from the
-1,024th, section Throughput of Models; the testbench's workload
-run of 512 beats, counted from the first handshake, gives 3.24) and 4 on a
-hot code. Its core clock is
-833 ps (1.20 GHz) at SS, 0.63 V, 100 C, with the same 30 ps setup and 8 ps
-hold uncertainty. The port budgets keep their values in ps, the ring clock
+1,024th, section Throughput of Models; the testbench's workload run of 512
+beats, counted from the first handshake, gives 3.24) and 4 on a hot code.
+Its core clock is 833 ps (1.20 GHz) at SS, 0.63 V, 100 C, with the same 30
+ps setup and 8 ps hold uncertainty. The port budgets keep their values in ps, the ring clock
 and scan shift stay at 100 MHz, SLVT may take at most 32% of the cells, and
 the static drop may reach 3% per rail with the macro powers scaled with the
 clock, 11.4 mW for the value macro and 4.6 mW for each other macro.
@@ -1423,21 +1424,21 @@ cells.
    * - ``isernia``
      - 12 by 9
      - 10 µm
-     - 46
-     - 506
-     - 1.11%
+     - 44
+     - 484
+     - 1.05%
    * - ``isernia_1200``
      - 12 by 9
      - 10 µm
-     - 46
-     - 506
-     - 1.11%
+     - 45
+     - 495
+     - 1.08%
    * - ``isernia_compact``
      - 13 by 10
      - 6 µm
-     - 44
-     - 484
-     - 1.06%
+     - 45
+     - 495
+     - 1.08%
 
 Routing rule
 ~~~~~~~~~~~~
@@ -1445,14 +1446,17 @@ Routing rule
 Global routing must end with no gcell edge over its adjusted capacity before
 detailed routing starts, at every level. The levels meet it by floorplan and
 placement, never by the router's capacity or derating. ``isernia`` keeps its
-floorplan and macro positions. The speed grade shares them and puts its port
+floorplan and macro positions, and pads every cell that the first placement
+puts in its window band between the bank rows (x 100.44 to 156.60 µm) by one
+site. The speed grade shares them and pads the same band, puts its port
 buffers at their pins as the compact level does, because its pins are
-``isernia``'s and do not follow its own placement, and it keeps a 2.16 µm
+``isernia``'s and do not follow its own placement, and keeps a 2.16 µm
 buffer-only strip along the value macro's pin edge, where its 512 data pins
 escape. The compact level pads every cell that the first placement puts in
-its window band between the bank rows by one site, which holds that band at
-or below the mean density. The attempts and their figures are recorded in
-runs/14_release_2_0.rst.
+its band between the bank rows from 75.60 µm to the core's east edge by one
+site, which holds its window region below the mean density. The attempts and
+their figures are recorded in runs/14_release_2_0.rst and
+runs/16_release_2_1.rst.
 
 Reference model results
 -----------------------
@@ -1507,4 +1511,7 @@ outline for both levels. ``isernia``'s layout stays that of release 1.0.
 Release 1.2 changed the function in metal only, on a base with spare cells
 (section Release 1.2: a change in metal). Release 2.0 writes that change
 into the RTL, which is otherwise the frozen RTL, and lays all three levels
-out anew (section Full-layer respin, release 2.0).
+out anew (section Full-layer respin, release 2.0). Release 2.1 mends four
+faults of that RTL at the ports and registers (doc/interface.rst, sections
+Resets, Start command and Build, bitmap and probe-entry parts) and lays all
+three levels out anew again.

@@ -408,22 +408,140 @@ area the standard-cell area without the macros.
      - -
      - -
      - 15_views_cut_resistance.rst
+   * - 40
+     - ``isernia`` 2.1 attempt 1, the mended RTL with release 2.0's flow; routed to GDS
+     - +37.0 (layout tool)
+     - 0
+     - +9.7 (layout tool)
+     - 0 edges
+     - 0
+     - -
+     - 16_release_2_1.rst
+   * - 41
+     - ``isernia_1200`` 2.1 attempt 1, release 2.0's flow; routed to GDS
+     - +30.3 (layout tool)
+     - 0
+     - +11.6 (layout tool)
+     - 1 edge (window band)
+     - 0
+     - -
+     - 16_release_2_1.rst
+   * - 42
+     - ``isernia_compact`` 2.1 attempt 1, release 2.0's flow; routed to GDS
+     - +26.4 (layout tool)
+     - 0
+     - +7.4 (layout tool)
+     - 1 edge (west of the padded band)
+     - 0
+     - -
+     - 16_release_2_1.rst
+   * - 43
+     - ``isernia_compact`` attempt 2, padded box from 75.60 um; routed to GDS
+     - +56.6 (layout tool)
+     - 0
+     - +10.5 (layout tool)
+     - 1 edge (east strip)
+     - 0
+     - -
+     - 16_release_2_1.rst
+   * - 44
+     - ``isernia_1200`` attempt 2, window band padded with ``isernia``'s box; routed to GDS
+     - +41.0 (layout tool)
+     - 0
+     - +9.3 (layout tool)
+     - 0 edges
+     - 0
+     - -
+     - 16_release_2_1.rst
+   * - 45
+     - ``isernia_compact`` attempt 3, run 43 at target density 0.74; routed to GDS
+     - +45.4 (layout tool)
+     - 0
+     - +8.1 (layout tool)
+     - 1 edge
+     - 0
+     - -
+     - 16_release_2_1.rst
+   * - 46
+     - ``isernia_compact`` attempt 4, release 2.0's box at target density 0.74; routed to GDS
+     - +27.9 (layout tool)
+     - 0
+     - +6.6 (layout tool)
+     - 2 edges
+     - 0
+     - -
+     - 16_release_2_1.rst
+   * - 47
+     - ``isernia_compact`` attempt 5, band padded from 75.60 um to the core's east edge; routed to GDS
+     - +51.7 (layout tool)
+     - 0
+     - +13.5 (layout tool)
+     - 0 edges
+     - 0
+     - -
+     - 16_release_2_1.rst
+   * - 48
+     - ``isernia_compact`` attempt 6, band padded from the core's west edge to 137.80 um; stopped in the route stage (a net taken before setup repair)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 16_release_2_1.rst
+   * - 49
+     - ``isernia`` release 2.1, ``make signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS (29 passed), 18 of 18 project steps passing
+     - +53.8
+     - 0
+     - +12.2
+     - 0 edges
+     - 0
+     - 7,677.8
+     - 16_release_2_1.rst
+   * - 50
+     - ``isernia_1200`` release 2.1, ``make LEVEL=isernia_1200 signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS (29 passed), 18 of 18 project steps passing
+     - +50.6
+     - 0
+     - +9.1
+     - 0 edges
+     - 0
+     - 7,627.5
+     - 16_release_2_1.rst
+   * - 51
+     - ``isernia_compact`` release 2.1, ``make LEVEL=isernia_compact signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS (29 passed), 18 of 18 project steps passing
+     - +54.4
+     - 0
+     - +8.7
+     - 0 edges
+     - 0
+     - 7,725.9
+     - 16_release_2_1.rst
+   * - 52
+     - edge-fed static drop on the layouts of runs 49 to 51, ``--only ir`` with the feed points at the strap ends: 17.97% (M7 ends) and 10.30% (M7 and M6 ends) at ``isernia``, 11.72% at the grade, 18.53% and 10.47% at the compact level, against 3%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 16_release_2_1.rst
 
-Runs 8 to 11, 13, 15, 16, 22, 24, 27, 28 and 35 are timed at 0.833 ns. Slack marked (layout tool) is the layout tool's own figure after finishing, where no sign-off timing was run. Run 8 is the sign-off command's timing
+Runs 8 to 11, 13, 15, 16, 22, 24, 27, 28, 35, 41, 44 and 50 are timed at 0.833 ns. Slack marked (layout tool) is the layout tool's own figure after finishing, where no sign-off timing was run. Run 8 is the sign-off command's timing
 alone, so its hold and overflow are those of the released layout.
 
 The window depth was set from the first synthesis (01_window_depth.rst).
 runs/signoff.csv holds the figures that the sign-off command recorded for
-release 2.0 in runs 34 (``isernia``), 35 (``isernia_1200``) and 36
-(``isernia_compact``). The rows of release 1.2's bases and changes left with
-their sign-off configurations; earlier records are in the files of their
-releases' commits.
+release 2.1 in runs 49 (``isernia``), 50 (``isernia_1200``) and 51
+(``isernia_compact``); earlier records are in the files of their releases'
+commits.
 runs/layout.png, runs/spares_isernia.png and runs/grid.png are the pictures
-of run 34, runs/layout_isernia_1200.png and runs/spares_isernia_1200.png
-those of run 35, and runs/layout_isernia_compact.png that of run 36, each
-drawn by ``make signoff`` in its run. runs/congestion_isernia_2_0.png,
-runs/congestion_isernia_1200_2_0.png and runs/congestion_isernia_compact_2_0.png
-are the congestion maps of the placements of runs 33, 28 and 30
-(``make congestion-map``), reduced to 48 colours, and
+of run 49, runs/layout_isernia_1200.png and runs/spares_isernia_1200.png
+those of run 50, and runs/layout_isernia_compact.png that of run 51, each
+drawn by ``make signoff`` in its run and reduced to 48 colours.
+runs/congestion_isernia_2_1.png, runs/congestion_isernia_1200_2_1.png and
+runs/congestion_isernia_compact_2_1.png are the congestion maps of the
+placements of runs 49 to 51 (``make congestion-map``), reduced to 48
+colours; runs/congestion_isernia_2_0.png, runs/congestion_isernia_1200_2_0.png
+and runs/congestion_isernia_compact_2_0.png those of runs 33, 28 and 30, and
 runs/congestion_isernia_compact_1.png and runs/congestion_isernia_compact.png
 those of runs 18 and 19.

@@ -10,147 +10,144 @@ stack (M1 to M7) with ten SRAM macros and about 50,000 placed cells, at three
 levels from one RTL: the block `isernia` for a 943 ps core clock at SS,
 0.63 V, 100 C, its speed grade `isernia_1200` with the same pins and outline
 for 833 ps (1.20 GHz), and the compact derivative `isernia_compact` with
-`isernia`'s clock on a die 22.2% smaller (160.92 x 129.60 um). Release 2.0 is
-a full-layer respin of all three levels: release 1.2's change (a probe batch
-cut by a core reset stays open, and STATUS[13] shows it) is written into the
-RTL, the ring reset synchronizer is on a scan chain at every level, and every
-level is laid out anew with release 1.4's pins and outline.
+`isernia`'s clock on a die 22.2% smaller (160.92 x 129.60 um). Release 2.1
+mends four faults of release 2.0's RTL at the ports and registers (a ready
+and a valid that stayed high for one edge of a reset, STATUS states in
+between around a start command, and a probe code answered from another
+partition's entry) and lays every level out anew on the mended RTL, with
+release 2.0's pins and outline.
 
 ![routed block: cells in grey, the ten macros named, build and probe stream pins on the west edge in green, result pins on the east edge in orange, ring, scan, clock and reset pins on the south edge in blue](runs/layout.png)
 
-The picture shows `isernia`'s routed block of release 2.0 without M6 and M7:
+The picture shows `isernia`'s routed block of release 2.1 without M6 and M7:
 the value and code macros of the hash table in the north-west, the
 translation banks (XLAT) along the north edge and the bitmap banks in the
 south-east, with the streams entering on the west and the results leaving on
 the east. The spare clusters are marked in runs/spares_isernia.png, and the
 M6 and M7 grid is drawn in runs/grid.png. The speed grade
 (runs/layout_isernia_1200.png) has the same macros, pins and grid and its
-own placement. The pictures are drawn by `make signoff` in run 34
-(`isernia`) and run 35 (`isernia_1200`).
+own placement. The pictures are drawn by `make signoff` in run 49
+(`isernia`) and run 50 (`isernia_1200`).
 
 ![routed compact derivative: the same ten macros on the smaller outline, the stream pins below the value macro on the west edge, the result pins on the east edge](runs/layout_isernia_compact.png)
 
 The compact derivative keeps the topology on a core of 156.60 x 125.28 um,
 with its own pins, 12 um bank channels and the hasher in a region of its
 own. The picture is drawn by `make LEVEL=isernia_compact signoff` in run
-36.
+51.
 
 ## Targets and results
 
-The figures of release 2.0 come from the whole `make signoff
-SIGNOFF_ARGS=--record` of each level (`isernia` in run 34,
-`isernia_1200` in run 35 and `isernia_compact` in run 36),
-all three from one fresh clone of commit 7ea4964 with an empty build
-folder and an empty HOME, one whole sign-off at a time, recorded in
-runs/signoff.csv and runs/14_release_2_0.rst, and from the project's own
-checks in those runs. Release 1.4's figure stands in parentheses where it
-differs. Each level is one flat layout, so the sign-off command's timing of
-the flat block is the flat timing.
+The figures of release 2.1 come from the whole `make signoff
+SIGNOFF_ARGS=--record` of each level (`isernia` in run 49,
+`isernia_1200` in run 50 and `isernia_compact` in run 51), one whole
+sign-off at a time in one checkout whose build folder started empty, with
+the RTL, flow, constraints and sign-off configurations of commit f570f65,
+recorded in runs/signoff.csv and runs/16_release_2_1.rst, and from the
+project's own checks in those runs. Release 2.0's figure stands in
+parentheses where it differs. Each level is one flat layout, so the sign-off
+command's timing of the flat block is the flat timing.
 
 | Target | Specification | `isernia` | `isernia_1200` | `isernia_compact` |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 30 ps setup and 8 ps hold uncertainty | 943 ps (`isernia`, `isernia_compact`), 833 ps (`isernia_1200`) | setup +47.6 ps (+57.7), hold +8.3 ps (+12.3) | setup +50.3 ps (+34.1), hold +9.8 ps (+10.5) | setup +56.3 ps (+48.4), hold +7.9 ps (+11.7) |
+| Core clock at SS, 0.63 V, 100 C, 30 ps setup and 8 ps hold uncertainty | 943 ps (`isernia`, `isernia_compact`), 833 ps (`isernia_1200`) | setup +53.8 ps (+47.6), hold +12.2 ps (+8.3) | setup +50.6 ps (+50.3), hold +9.1 ps (+9.8) | setup +54.4 ps (+56.3), hold +8.7 ps (+7.9) |
 | Probe latency without bank conflicts | at most 10 cycles | 8 cycles | 8 cycles | 8 cycles |
-| Uniform random codes | at least 3 codes per cycle | 3.24 | 3.24 | 3.24 |
+| Uniform random codes | at least 3 codes per cycle, sustained | 3.20 sustained (cycle model, 8,192 beats from the 1,024th); 3.24 in the bench's workload run (512 beats from the first handshake) | the same | the same |
 | Single hot code | 4 codes per cycle | 4.00 | 4.00 | 4.00 |
-| Size | about 50,000 placed cells, at most 100,000 | 49,677 function cells (49,237) and 506 spares, 41,863 synthesized | 48,810 (49,309) and 506 (495), 41,906 synthesized | 49,538 (49,753) and 484, 41,863 synthesized |
+| Size | about 50,000 placed cells, at most 100,000 | 49,933 function cells (49,677) and 484 spares (506), 42,094 synthesized (41,863) | 48,764 (48,810) and 495 (506), 41,966 synthesized (41,906) | 50,661 (49,538) and 495 (484), 42,094 synthesized (41,863) |
 | Outline | die at most 26,809 um2 (`isernia_compact`: 20,860 um2), 1.25:1 | 182.52 x 146.88 um, equal to release 1.4's by the frozen check | the same | 160.92 x 129.60 um, equal to release 1.4's |
 | Pins | release 1.4's positions | 627 of 627 equal to release 1.4's table (frozen check and pin comparison of DEF and abstract) | the same | the same, against its own table |
-| Utilization, cells and macros over the core | at most 51% at the floorplan (`isernia_compact`: 63 to 65%) | 49.47% at the floorplan, 55.53% placed | 49.56%, 55.40% | 64.06%, 71.70% |
-| Global-route overflow before detailed routing | none | 0 edges (2) | 0 edges (51) | 0 edges (11) |
+| Utilization, cells and macros over the core | at most 51% at the floorplan (`isernia_compact`: 63 to 65%) | 49.55% at the floorplan, 55.62% placed | 49.63%, 55.42% | 64.16%, 72.19% |
+| Global-route overflow before detailed routing | none | 0 edges | 0 edges | 0 edges |
 | Layers | M1 to M7 only | no shape above M7 | no shape above M7 | no shape above M7 |
 | Reserved M7 tracks | every third track empty | 0 of 951 hit | 0 of 951 hit | 0 of 838 hit |
 | Grid share of free M6 and M7 tracks | at most 25% | 11.5% | 11.5% | 11.6% |
-| SLVT share | at most 32% of cells | 0.9% (433 of 50,183) | 2.9% (1,430 of 49,316) | 1.2% (611 of 50,022) |
+| SLVT share | at most 32% of cells | 0.8% (407 of 50,417) | 2.5% (1,212 of 49,259) | 1.2% (626 of 51,156) |
 | Static IR drop | at most 3% per rail | 0.89% (estimate) | 1.02% (estimate) | 0.88% (estimate) |
-| Power at TT, workload run | none | 88.0 mW (estimate) | 100.3 mW (estimate) | 88.0 mW (estimate) |
-| Clock skew, sign-off; port registers | none | 30.4 ps; 27.3 ps over the 610 stream port registers, reached 223 to 250 ps after `clk` | 29.0 ps; 19.3 ps, 210 to 229 ps | 26.2 ps; 18.8 ps, 232 to 251 ps |
-| Scan chains | every flip-flop of the function on a chain (the spare flip-flops are not) | 8 chains, 8,989 flip-flops, `u_ring_active_sync` on chain 2 | 8,989, on chain 3 | 8,989, on chain 4 |
+| Power at TT, workload run | none | 88.0 mW (estimate) | 100.6 mW (estimate) | 88.2 mW (estimate) |
+| Clock skew, sign-off; port registers | none | 31.6 ps; 32.2 ps over the 650 stream port registers, reached 220 to 252 ps after `clk` | 21.9 ps; 10.0 ps over 648, 222 to 232 ps | 36.7 ps (26.2); 33.9 ps over 649, 234 to 268 ps |
+| Scan chains | every flip-flop of the function on a chain (the spare flip-flops are not) | 8 chains, 9,029 flip-flops (8,989), `u_ring_active_sync` on chain 3 | 9,029, on chain 3 | 9,029, on chain 0 |
 | Router and DRC violations | none | 0 and 0 | 0 and 0 | 0 and 0 |
 | Line and branch coverage | at least 90% | 99.3% and 98.6% | 99.3% and 98.6% | 99.3% and 98.6% |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 |
-| Timing model against the flat block, `func` and `shift` | not optimistic beyond 1.0 ps | `func` at most 0.12 ps optimistic (0.09 in release 1.4), `shift` at most 0.10 ps (new) | `func` at most 0.07 ps optimistic (0.34 in release 1.4), `shift` at most 0.07 ps (new) | `func` at most 0.45 ps optimistic (0.13 in release 1.4), `shift` at most 0.53 ps (new) |
+| Timing model against the flat block, `func` and `shift` | not optimistic beyond 1.0 ps | `func` at most 0.04 ps optimistic (0.12), `shift` at most 0.27 ps (0.10) | `func` at most 0.11 ps (0.07), `shift` at most 0.28 ps (0.07) | `func` at most 0.19 ps (0.45), `shift` at most 0.48 ps (0.53) |
 | Exported constraints against the level's own | none | equal worst setup and hold slack and endpoints in every path group, both modes, SS and FF, and every bounded crossing named | the same | the same |
 
 ## Status
 
-Release 2.0 is a full-layer respin of all three levels from one RTL. From
-one fresh clone of commit 7ea4964, with an empty build folder and an
-empty HOME, one whole sign-off at a time (runs/14_release_2_0.rst):
+Release 2.1 mends four faults of release 2.0's RTL and lays all three levels
+out anew on it (runs/16_release_2_1.rst). The RTL, flow, constraints and
+sign-off configurations of the runs below are those of commit f570f65
+(`isernia`'s run began at 0577026, which differs only in the reference
+model, not among the sign-off command's inputs). In one checkout whose build
+folder started empty, one whole sign-off at a time:
 
-- `isernia` (run 34), `make signoff SIGNOFF_ARGS=--record`: SIGNOFF PASS
-  isernia, 29 passed (lock included), with all 18 project steps passing; the
-  release run in its own folder: SIGNOFF PASS isernia, 30 passed.
-- `isernia_1200` (run 35), `make LEVEL=isernia_1200 signoff
+- `isernia` (run 49), `make signoff SIGNOFF_ARGS=--record`: SIGNOFF PASS
+  isernia, 29 passed (lock included), with all 18 project steps passing.
+- `isernia_1200` (run 50), `make LEVEL=isernia_1200 signoff
   SIGNOFF_ARGS=--record`: SIGNOFF PASS isernia_1200, 29 passed, with all 18
-  project steps passing; the release run in its own folder: SIGNOFF PASS
-  isernia_1200, 30 passed.
-- `isernia_compact` (run 36), `make LEVEL=isernia_compact signoff
-  SIGNOFF_ARGS=--record`: SIGNOFF PASS isernia_compact, 29 passed, with all
-  18 project steps passing; the release run in its own folder: SIGNOFF PASS
-  isernia_compact, 30 passed.
+  project steps passing.
+- `isernia_compact` (run 51), `make LEVEL=isernia_compact signoff
+  SIGNOFF_ARGS=--record`: SIGNOFF PASS
+  isernia_compact, 29 passed, with all 18 project steps passing.
 
-The two later release runs were cut short by a stop and run again in the same clone and build folder
-later, on the recorded layouts unchanged; the clone's one
-change was runs/signoff.csv as the record runs wrote it, whose rows of the
-three levels are those committed with the records.
+The release runs (`--release`) of release 2.1 had not ended when this was
+written.
 
-Run 38 checked the release from a fresh clone of commit 8a069da, which
-holds those records (2ec8636 adds only documents to it), with an empty build folder and HOME and nothing changed
-in the clone: `make signoff SIGNOFF_ARGS=--release` at each level, one at a
-time, gave SIGNOFF PASS isernia, isernia_1200 and isernia_compact, 30 passed each, with all 18 project steps passing at each
-level and the same routed DEFs and figures as runs 34 to 36
-(runs/15_views_cut_resistance.rst).
-
-The routed DEFs of the three levels equal those of the layout attempts that
-met the routing rule (runs 33, 28 and 30), byte for byte, and CI (`make
-test`) passed on a fresh clone of the same commit (26 passed, 0 failed),
-as it did on a fresh clone of commit 8cdef71, which holds the views change
-and the records of runs 37 to 39.
+The grade's and the compact level's project steps other than the sign-off
+run were first run beside the earlier levels' sign-off runs, in the same
+build folders, and their `make signoff` runs found the views, the model
+comparison and the pictures up to date and ran every other step again.
 
 No check of the sign-off command is listed as pending, and no limit was
-changed. The RTL holds release 1.2's function as written source, with no
-patch applied at build time.
+changed.
 
-Closed in release 2.0:
+Closed in release 2.1:
 
-- Release 1.2's change is part of the RTL, the bench, the reference model and
-  the four-state reset bench, and eco/ with its patches, the base and the
-  change stages have left the main line.
-- `u_ring_active_sync` is a `sync_cell`, not bypassed by `test_mode`, and its
-  two flip-flops are on a `clk` scan chain at every level, the first stage
-  shifting into the second; the scan-shift run passes through every chain.
-  At the compact level they were on a chain in release 1.4 too. The bound on
-  its crossing stands in the common constraints, so both modes and both
-  exports carry it (design review RS1 and RS7).
-- The bench simulates each reset alone and both in test mode, in
-  mid-traffic with an access in the first cycle after each, and, with a
-  synchronizer resolving an edge late, the second cycle of the power-up
-  overlap, both edges of the window in which a reset counts as alone, and
-  `ring_rst_n` falling just before `rst_n` rises; each case fails with its
-  cycle or gap removed (RS2, RS3).
-- The pins and outline of every level are release 1.4's, placed from a
-  committed table and compared with it by the frozen check and by the
-  project's comparison of the placed and routed DEF and the abstract, which
-  fails on a pin moved by one track (RS4).
-- No level's global routing ends with an edge over capacity before detailed
-  routing, where release 1.4 ended with 2, 51 and 11; the compact level's
-  window band is placed at 66.2% against a mean of 67.9% (RS5, CD2).
-- Every level has a timing model of the `shift` mode, compared with the flat
-  block at SS, TT and FF.
+- `s_build_tready` and `ring_out_valid` are low from the first edge at which
+  their domain's reset is in effect (the third rising edge after the pin
+  falls, or in test mode every edge with the pin low), gated with the reset
+  as `s_probe_tready` and `m_result_tvalid` were; no other output port takes
+  a handshake from a register that a reset clears one edge late.
+- STATUS, ENTRIES and ACTIVE_KEY show every change of a start command from
+  one edge on, so a read shows the state before it or after it.
+- A probe code reads the banks only when its partition is the load's, so a
+  code of PARTITION outside the load's partition, after a PARTITION write or
+  a ring reset, answers as no match. The reference model had the same fault
+  and is mended too.
+- The bench checks every handshake port from the first edge at which the
+  design's reset is in effect and fails a beat transferred there; a start
+  command offered at the first edge of a core reset and ring words at the
+  first edge of a ring reset (both modes), STATUS read back to back across
+  150 start commands, and the partition case above each fail on release
+  2.0's RTL and pass on release 2.1's.
+- Every level ends global routing with no edge over before detailed routing;
+  the grade now pads its window band as `isernia` does, and the compact
+  level pads its band from 75.60 um to the core's east edge.
 
 Open and known weak points:
 
+- A probe beat accepted one or two edges after a start command, while the
+  start checks that the probe side is idle (`s_probe_tready` is registered
+  and still high there), waits in the probe input through the three cycles
+  before the start gives way, so its result becomes valid at the eleventh
+  or tenth edge instead of the eighth. That breaks the latency rule of
+  doc/interface.rst (section Result stream) and, at the eleventh edge, the
+  requirement of at most 10 cycles. A separate testbench outside the
+  repository found it on release 2.1's RTL and on release 2.0's; the
+  project's bench never offers a probe beat in those two edges. Release 2.1
+  was limited to the four faults, so it is not mended.
 - Fed only at its edges, as the seven-layer stack allows, the block drops
-  17.92% of the supply with the M7 strap ends alone and 10.29% with the M6
-  strap ends too, against the 3% limit (estimates on release 2.0's layout,
-  sign-off IR check with moved feed points, run 37 in
-  runs/14_release_2_0.rst). The M6 straps end 3.1 to 4.4 um inside the outline,
-  and by a sheet-model estimate no grid within its quarter of the free M6 and
-  M7 tracks gets below about 5.5%, because the 0.032 um M7 straps are the top
-  of the stack. The signed-off figure holds the M7 pins at the supply. See
-  doc/specification.rst, section Supply feed. The speed grade drops 11.72%
-  and the compact derivative 18.48% and 10.44% fed in the same way (run 37).
+  17.97% of the supply with the M7 strap ends alone and 10.30% with the M6
+  strap ends too, against the 3% limit (estimates on release 2.1's layout,
+  sign-off IR check with moved feed points, run 52 in
+  runs/16_release_2_1.rst). The M6 straps end 3.1 to 4.4 um inside the
+  outline, and by a sheet-model estimate no grid within its quarter of the
+  free M6 and M7 tracks gets below about 5.5%, because the 0.032 um M7 straps
+  are the top of the stack. The signed-off figure holds the M7 pins at the
+  supply. See doc/specification.rst, section Supply feed. The speed grade
+  drops 11.72% and the compact derivative 18.53% and 10.47% fed in the same
+  way (run 52).
 - Four window groups cannot give the requirements' 2.5 codes per cycle. The
   cycle model gives 2.05, because a group holds its slot for 7 cycles, and
   six groups are needed (doc/specification.rst, section Reorder window). The
@@ -171,47 +168,69 @@ Open and known weak points:
   reset alone and four of overlap, because the core reset synchronizer is
   bypassed there and the ring reset synchronizer into `clk` is not.
 - Five mutants survive at both periods, within the bars, the same five as in
-  release 1.1. The equivalence checker, run on the module that holds each,
-  ends 'not equal' for four (each difference lies in a cycle or a state
-  that the specification leaves free) and undecided for the clock gate's
-  inverted reset, so all five stay listed with their counterexamples
-  (runs/14_release_2_0.rst). The whole-block runs of two of them used the
-  checker's default reset counting with two clocks and are weaker evidence.
+  release 1.1 (two of them now at `probe_window.sv:218` and
+  `ring_node.sv:247`, where the lines moved). The equivalence checker, run
+  on the module that holds each in release 2.0, ended 'not equal' for four
+  (each difference lies in a cycle or a state that the specification leaves
+  free) and undecided for the clock gate's inverted reset, so all five stay
+  listed with their counterexamples (runs/14_release_2_0.rst); the checker
+  was not run on them again for release 2.1.
 - A batch presented before a core reset is still lost, as every row in
-  flight is, and must be sent again after the next start command.
+  flight is, and must be sent again after the next start command. Beats
+  accepted at the two edges between a reset pin's fall and the reset taking
+  effect are lost with the reset, as the interface allows.
 - The timing models assume the constraints' BUFx2 at every input and 5 fF
   at every output; a chip that drives a pin otherwise should time the pin's
-  wire from the SPEF. Below the comparison's 1.0 ps tolerance release 2.0's
-  models stay optimistic by up to 0.53 ps (the compact level's `shift` model
-  at FF, `m_result_tvalid` from `rst_n` through the bypass), and the models
-  with cut resistance by up to 0.69 ps at the same arc; the rests were not
-  traced.
-- Release 2.0's hand-off SPEF takes every via as a short, because the
-  stack's technology LEF gives the cut layers no resistance, and its summed
-  wire resistance is half that of the sign-off command's extraction. Against
-  the flat block timed on the sign-off extraction, release 2.0's models read
-  up to 16.8 ps optimistic (run 39, runs/15_views_cut_resistance.rst). After
-  the release, the views step sets each cut's resistance from the stack's
-  RC file; the models then agree with the flat block on the hand-off SPEF
-  within 0.69 ps at every level, and against the sign-off
-  extraction, which still reads 8% less capacitance, they read up to
-  19.9 ps optimistic, in both directions port by port, a cause not
-  traced. The models are judged only on the hand-off SPEF. The layout
-  stages (route, ECO, finish) still extract without cut resistance, so
-  their repair, their final SPEF and the hold-wire-share check take vias as
-  shorts, while sign-off times with them and passes; changing that changes
-  every layout and is left for the next respin. No whole `make signoff` ran
-  on the commit that changed the views (b95250d).
+  wire from the SPEF. Below the comparison's 1.0 ps tolerance release 2.1's
+  models stay optimistic by up to 0.48 ps (the compact level's `shift` model
+  at SS and FF); the rests were not traced.
+- The layout stages (route, ECO, finish) extract without cut resistance,
+  because the stack's technology LEF gives the cut layers none, so their
+  repair, their final SPEF and the hold-wire-share check take vias as
+  shorts, while sign-off times with them and passes. The hand-off views set
+  each cut's resistance from the stack's RC file, and their models agree
+  with the flat block on the hand-off SPEF within the tolerance; against the
+  sign-off extraction, which reads 8% less capacitance, release 2.0's models
+  read up to 19.9 ps optimistic, in both directions port by port, a cause
+  not traced (run 39, runs/15_views_cut_resistance.rst), and release 2.1's
+  were not compared with it. Release 2.1 was limited to the four faults, so
+  the layout stages were left as they were.
 - The window band between the bank rows stands above the mean density at
-  the two full-size levels (53.3% against 45.5% at `isernia`, 57.9% against
-  45.6% at the grade) with no global-route overflow; the plan's rule for
-  that band was set for the compact level.
+  the two full-size levels (54.1% against 45.7% at `isernia`, 53.1% against
+  45.7% at the grade, both padded) with no global-route overflow; the plan's
+  rule for that band was set for the compact level, where the band stands at
+  67.6% against a mean of 68.2%.
 - The congestion maps come from OpenROAD's own global router, since the
   flow's router draws no picture.
 - The exported constraints come as one file per mode and sign-off corner,
   because the port budgets count from a register that the constraints pick
   per corner, and each file reproduces sign-off's timing at its own corner
   only.
+
+## Release 2.1
+
+Release 2.1 is a new layout of `isernia`, `isernia_1200` and
+`isernia_compact` on RTL that mends four faults of release 2.0 at the ports
+and registers (runs/16_release_2_1.rst). It is a whole new run of every
+level, not an ECO: no ECO or metal-change script was written for it, and
+none of an earlier release is needed by it. Function, ports, probe latency,
+throughput, clocks, modes, port budgets, outlines, pin positions and the
+locked limits are those of release 2.0, except for the four mended
+behaviours (doc/interface.rst, sections Resets, Start command and Build,
+bitmap and probe-entry parts).
+
+- rtl/build_in.sv and rtl/ring_node.sv gate `s_build_tready` and
+  `ring_out_valid` with the domain's reset; rtl/build_in.sv shows the state
+  before a start command until the edge that leaves `START`; and
+  rtl/probe_window.sv compares each code's partition with the load's before
+  a row reads the banks.
+- The scan chains hold 9,029 flip-flops, 40 more than release 2.0: the
+  partition bits of the probe input's two code registers, which synthesis
+  removed while nothing read them.
+- The grade pads its window band with `isernia`'s box, and the compact
+  level's padded box runs from 75.60 um to the core's east edge; the route
+  stage takes the bank address nets after setup repair. Nine attempts led
+  there (runs/16_release_2_1.rst).
 
 ## Release 2.0
 
@@ -224,8 +243,8 @@ release commit is 2ec8636: it adds to 7ea4964 only documents, run records,
 pictures and the figures that the record runs wrote to runs/signoff.csv,
 which the release runs read.
 
-Function, ports, probe latency (8 cycles), throughput (3.24 uniform, 4.00
-hot), clocks, modes, port budgets, outlines, pin positions and the locked
+Function, ports, probe latency (8 cycles), throughput (3.20 codes per cycle
+sustained on uniform codes, 4.00 on a hot code), clocks, modes, port budgets, outlines, pin positions and the locked
 limits are those of release 1.4.
 
 - rtl/, tb/, model/ and the four-state reset bench hold release 1.2's change
@@ -251,7 +270,7 @@ limits are those of release 1.4.
   read-back of the exported constraints checks that each mode names the
   crossings into `u_ring_active_sync` and the ring handshake's synchronizers.
 
-Release 2.0 and the releases before it are built from their own commits: check out the commit
+Each release is built from its own commit: check out the commit
 named below, link build/ to an empty folder, and run `make signoff` (with
 `LEVEL=isernia_1200` or `LEVEL=isernia_compact` for the other levels, from
 release 1.1 and 1.3 on). Releases 1.2 to 1.4 build release 1.1's routed block,
@@ -262,6 +281,7 @@ runs/signoff.csv.
 
 | Release | Commit | Levels | Run record |
 |---|---|---|---|
+| 2.1, port and register faults mended | not yet named | all three, laid out anew | runs/16_release_2_1.rst |
 | 2.0, full-layer respin | 2ec8636 (flow 7ea4964) | all three, laid out anew | runs/14_release_2_0.rst |
 | 1.4, views corrected | cb841d4 (flow bd2c3b8) | all three, layouts of 1.2 and 1.3 | runs/13_port_wires.rst |
 | 1.3, compact derivative | 83ef12b (flow 3378e59) | `isernia_compact` added | runs/12_compact.rst |
@@ -355,7 +375,7 @@ reruns when the content of its inputs changes.
 
 | document | content |
 |---|---|
-| doc/specification.rst | the specification, with its floorplan, clocking, corners, supply feed, the speed grade, the compact derivative and release 2.0 |
+| doc/specification.rst | the specification, with its floorplan, clocking, corners, supply feed, the speed grade, the compact derivative and the releases |
 | doc/interface.rst | ports, beat formats, result row, registers, resets and ordering rules |
 | doc/integration.rst | notes for chip integration, the hand-off views, the timing models and their comparison, the exported constraints, the pins, the supply feed and the track count |
 | doc/design_review.rst | the review findings, their fixes and the tests that cover them |
