@@ -163,20 +163,51 @@ date and ran every other step again.
 
 * Run 49, ``isernia``, ``make signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS
   isernia, 29 passed, and 18 of 18 project steps passed (the sign-off run
-  about 2,200 s).
+  2,142 s).
 * Run 50, ``isernia_1200``, ``make LEVEL=isernia_1200 signoff
   SIGNOFF_ARGS=--record``: SIGNOFF PASS isernia_1200, 29 passed, and 18 of
   18 project steps passed (the sign-off run 2,111 s).
 * Run 51, ``isernia_compact``, ``make LEVEL=isernia_compact signoff
-  SIGNOFF_ARGS=--record``: SIGNOFF PASS isernia_compact, 29 passed, and 18 of 18 project
-  steps passed (the sign-off run about 2,900 s, beside the edge-fed drop
-  runs of run 52).
+  SIGNOFF_ARGS=--record``: SIGNOFF PASS isernia_compact, 29 passed, and 18
+  of 18 project steps passed (the sign-off run 2,897 s, beside the edge-fed
+  drop runs of run 52).
+* The release runs, ``signoff run signoff/LEVEL.toml -j 8 --release`` in an
+  output folder of their own in the same build folders, one at a time, on
+  commit c4c3fb2, which adds the rows that runs 49 to 51 wrote to
+  runs/signoff.csv: SIGNOFF PASS isernia, 30 passed (2,572 s); SIGNOFF PASS
+  isernia_1200, 30 passed (2,199 s); SIGNOFF PASS isernia_compact, 30
+  passed (2,353 s).
 * CI (``.ci/run``, empty HOME) on a fresh clone of commit f570f65: 26
-  passed, 0 failed (about 2,350 s of steps, beside runs 50 and 51).
+  passed, 0 failed (about 2,350 s of steps, beside run 50).
 
 Before the bench held the new cases in its ``protocol`` run, a first
 ``isernia`` sign-off run on commit 6ff1cb8 failed its design check (14
 bench runs, at most 12) and was stopped before its end.
+
+The end of each release run:
+
+.. code-block:: text
+
+   signoff 1.6d: isernia (block, asap7)
+   figures: ... synth_cells=42094 die_area_um2=26809 core_area_um2=25404
+     cell_area_um2=7677.8 wire_length_um=3.6801e+05 power_mw=87.982
+     period_ns=0.943 setup_slack_ns=0.053849 hold_slack_ns=0.012227
+     timed_endpoints=47198 exceptions=21 excepted_endpoints=6558
+   SIGNOFF PASS isernia: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   signoff 1.6d: isernia_1200 (block, asap7)
+   figures: ... synth_cells=41966 cell_area_um2=7627.5 wire_length_um=3.6441e+05
+     power_mw=100.55 period_ns=0.833 setup_slack_ns=0.050572
+     hold_slack_ns=0.009082 timed_endpoints=47198 exceptions=21
+     excepted_endpoints=6558
+   SIGNOFF PASS isernia_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   signoff 1.6d: isernia_compact (block, asap7)
+   figures: ... synth_cells=42094 die_area_um2=20855 core_area_um2=19619
+     cell_area_um2=7725.9 wire_length_um=3.5507e+05 power_mw=88.206
+     period_ns=0.943 setup_slack_ns=0.05442 hold_slack_ns=0.008682
+     timed_endpoints=47198 exceptions=21 excepted_endpoints=6558
+   SIGNOFF PASS isernia_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Figures against release 2.0 (sign-off command, SS setup and worst hold over
 every corner and mode, in ps):

@@ -490,7 +490,7 @@ area the standard-cell area without the macros.
      - -
      - 16_release_2_1.rst
    * - 49
-     - ``isernia`` release 2.1, ``make signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS (29 passed), 18 of 18 project steps passing
+     - ``isernia`` release 2.1, ``make signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS (29 passed), 18 of 18 project steps passing; release run SIGNOFF PASS (30 passed)
      - +53.8
      - 0
      - +12.2
@@ -499,7 +499,7 @@ area the standard-cell area without the macros.
      - 7,677.8
      - 16_release_2_1.rst
    * - 50
-     - ``isernia_1200`` release 2.1, ``make LEVEL=isernia_1200 signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS (29 passed), 18 of 18 project steps passing
+     - ``isernia_1200`` release 2.1, ``make LEVEL=isernia_1200 signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS (29 passed), 18 of 18 project steps passing; release run SIGNOFF PASS (30 passed)
      - +50.6
      - 0
      - +9.1
@@ -508,7 +508,7 @@ area the standard-cell area without the macros.
      - 7,627.5
      - 16_release_2_1.rst
    * - 51
-     - ``isernia_compact`` release 2.1, ``make LEVEL=isernia_compact signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS (29 passed), 18 of 18 project steps passing
+     - ``isernia_compact`` release 2.1, ``make LEVEL=isernia_compact signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS (29 passed), 18 of 18 project steps passing; release run SIGNOFF PASS (30 passed)
      - +54.4
      - 0
      - +8.7

@@ -51,7 +51,7 @@ command's timing of the flat block is the flat timing.
 | Target | Specification | `isernia` | `isernia_1200` | `isernia_compact` |
 |---|---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 30 ps setup and 8 ps hold uncertainty | 943 ps (`isernia`, `isernia_compact`), 833 ps (`isernia_1200`) | setup +53.8 ps (+47.6), hold +12.2 ps (+8.3) | setup +50.6 ps (+50.3), hold +9.1 ps (+9.8) | setup +54.4 ps (+56.3), hold +8.7 ps (+7.9) |
-| Probe latency without bank conflicts | at most 10 cycles | 8 cycles | 8 cycles | 8 cycles |
+| Probe latency without bank conflicts | at most 10 cycles | 8 cycles, but 10 or 11 for a probe beat taken one or two edges after a start command (open, see Status) | the same | the same |
 | Uniform random codes | at least 3 codes per cycle, sustained | 3.20 sustained (cycle model, 8,192 beats from the 1,024th); 3.24 in the bench's workload run (512 beats from the first handshake) | the same | the same |
 | Single hot code | 4 codes per cycle | 4.00 | 4.00 | 4.00 |
 | Size | about 50,000 placed cells, at most 100,000 | 49,933 function cells (49,677) and 484 spares (506), 42,094 synthesized (41,863) | 48,764 (48,810) and 495 (506), 41,966 synthesized (41,906) | 50,661 (49,538) and 495 (484), 42,094 synthesized (41,863) |
@@ -91,8 +91,14 @@ folder started empty, one whole sign-off at a time:
   SIGNOFF_ARGS=--record`: SIGNOFF PASS
   isernia_compact, 29 passed, with all 18 project steps passing.
 
-The release runs (`--release`) of release 2.1 had not ended when this was
-written.
+The release runs, `signoff run signoff/LEVEL.toml -j 8 --release`, each in
+an output folder of its own in the same build folders, read the recorded
+layouts unchanged and the figures that the record runs wrote to
+runs/signoff.csv (commit c4c3fb2): SIGNOFF PASS isernia, SIGNOFF PASS
+isernia_1200 and SIGNOFF PASS isernia_compact, 30 passed each. Release 2.1
+is commit c4c3fb2, whose RTL, flow, constraints and sign-off configurations
+are those of f570f65; the later commits add only documents, run records and
+pictures.
 
 The grade's and the compact level's project steps other than the sign-off
 run were first run beside the earlier levels' sign-off runs, in the same
@@ -135,8 +141,8 @@ Open and known weak points:
   doc/interface.rst (section Result stream) and, at the eleventh edge, the
   requirement of at most 10 cycles. A separate testbench outside the
   repository found it on release 2.1's RTL and on release 2.0's; the
-  project's bench never offers a probe beat in those two edges. Release 2.1
-  was limited to the four faults, so it is not mended.
+  project's bench did not catch it. Release 2.1 was limited to the four
+  faults, so it is not mended.
 - Fed only at its edges, as the seven-layer stack allows, the block drops
   17.97% of the supply with the M7 strap ends alone and 10.30% with the M6
   strap ends too, against the 3% limit (estimates on release 2.1's layout,
@@ -281,7 +287,7 @@ runs/signoff.csv.
 
 | Release | Commit | Levels | Run record |
 |---|---|---|---|
-| 2.1, port and register faults mended | not yet named | all three, laid out anew | runs/16_release_2_1.rst |
+| 2.1, port and register faults mended | c4c3fb2 (flow f570f65) | all three, laid out anew | runs/16_release_2_1.rst |
 | 2.0, full-layer respin | 2ec8636 (flow 7ea4964) | all three, laid out anew | runs/14_release_2_0.rst |
 | 1.4, views corrected | cb841d4 (flow bd2c3b8) | all three, layouts of 1.2 and 1.3 | runs/13_port_wires.rst |
 | 1.3, compact derivative | 83ef12b (flow 3378e59) | `isernia_compact` added | runs/12_compact.rst |
