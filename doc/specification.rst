@@ -128,8 +128,14 @@ start command followed by three parts, and runs in this order:
 
 1. The start command waits until the configuration has reached the core and
    the probe side is idle (no batch open, and the probe input register, the
-   window and the output slice empty). It copies the programmed key into the
-   active key and clears the fill counts and the 512-bit staged-index vector.
+   window and the output slice empty). It then closes the probe port and
+   checks the probe side again three cycles later, since the registered
+   ``s_probe_tready`` can take a beat at the two edges after the port began
+   to close. Probing stays enabled meanwhile, so such a beat enters the
+   window and is answered by the current load with the fixed latency, and
+   the start command waits for it. Once it takes effect, the start command
+   copies the programmed key into the active key and clears the fill counts
+   and the 512-bit staged-index vector.
 2. Each build-side entry is hashed under the active key and inserted into the
    table, and its value is staged in the bitmap banks at its build-side index.
    After the part ends, ``s_build_tready`` stays low until the inserts have

@@ -14,6 +14,7 @@ module build_in (
   input  logic             probe_idle,
   input  logic             batch_open,
   output logic             probe_enable,
+  output logic             probe_open,
   output logic             probe_discard,
   output logic [3:0]       load_id,
   output logic [127:0]     status_words,
@@ -267,6 +268,10 @@ module build_in (
 
   assign load_start = state == START;
 
+  // the probe port takes beats while probing is enabled, except while a
+  // start command checks that the probe side is idle
+  assign probe_open = probe_enable & (state != ARM);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= DISCARD;
@@ -284,18 +289,21 @@ module build_in (
           if (head_valid && head_start && cfg_valid && probe_idle) begin
             state <= ARM;
             arm_count <= '0;
-            probe_enable <= 1'b0;
             probe_discard <= 1'b0;
           end
         end
-        // probing stops before the start is taken, and the probe side is
-        // checked again once its registered ready has followed, because a
-        // probe beat may have been accepted in the cycle that stopped it
+        // The probe port closes before the start is taken, and the probe
+        // side is checked again once its registered ready has followed,
+        // because a probe beat may have been accepted at the two edges after
+        // the port began to close. Probing itself stays enabled, so such a
+        // beat enters the window and is answered by the current load with
+        // the usual latency, and the start then waits for it.
         ARM: begin
           arm_count <= arm_count + 2'd1;
           if (arm_count == ARM_CYCLES - 2'd1) begin
             if (cfg_valid && probe_idle) begin
               state <= START;
+              probe_enable <= 1'b0;
             end else begin
               state <= loaded ? PROBING : DISCARD;
               probe_enable <= loaded;
@@ -430,10 +438,10 @@ module build_in (
 
   // A start command changes STATUS at one edge, the one that leaves START:
   // until then ARM and START show the phase and probe enable of the state
-  // before it, although probing is already stopped.
+  // before it, although probing is stopped in START.
   logic status_enable;
 
-  assign status_enable = probe_enable | (loaded & (state == ARM | state == START));
+  assign status_enable = probe_enable | (loaded & state == START);
 
   always_comb begin
     case (state)

@@ -91,6 +91,7 @@ module isernia (
 
   // bank ports of both sides
   logic              probe_enable;
+  logic              probe_open;
   logic              probe_discard;
   logic              probe_idle;
   logic              batch_open;
@@ -140,6 +141,7 @@ module isernia (
     .probe_idle     (probe_idle),
     .batch_open     (batch_open),
     .probe_enable   (probe_enable),
+    .probe_open     (probe_open),
     .probe_discard  (probe_discard),
     .load_failed    (load_failed),
     .load_id        (load_id),
@@ -176,6 +178,7 @@ module isernia (
     .m_result_tvalid (m_result_tvalid),
     .m_result_tready (m_result_tready),
     .probe_enable    (probe_enable),
+    .probe_open      (probe_open),
     .probe_discard   (probe_discard),
     .load_failed     (load_failed),
     .load_id         (load_id),

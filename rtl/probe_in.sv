@@ -12,7 +12,7 @@ module probe_in #(
   input  logic             s_probe_tvalid,
   output logic             s_probe_tready,
 
-  input  logic             probe_enable,
+  input  logic             probe_open,
   input  logic             probe_discard,
   input  logic [4:0]       cfg_partition,
   input  logic [3:0]       window_young,
@@ -172,7 +172,7 @@ module probe_in #(
   always_comb begin
     if (probe_discard) begin
       ready_next = 1'b1;
-    end else if (!probe_enable) begin
+    end else if (!probe_open) begin
       ready_next = 1'b0;
     end else if (store) begin
       ready_next = ready_accept;

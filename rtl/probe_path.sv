@@ -19,6 +19,7 @@ module probe_path #(
   input  logic             m_result_tready,
 
   input  logic             probe_enable,
+  input  logic             probe_open,
   input  logic             probe_discard,
   input  logic             load_failed,
   input  logic [3:0]       load_id,
@@ -63,7 +64,7 @@ module probe_path #(
     .s_probe_tlast  (s_probe_tlast),
     .s_probe_tvalid (s_probe_tvalid),
     .s_probe_tready (s_probe_tready),
-    .probe_enable   (probe_enable),
+    .probe_open     (probe_open),
     .probe_discard  (probe_discard),
     .cfg_partition  (cfg_partition),
     .window_young   (window_young),

@@ -264,6 +264,20 @@ module isernia_tb;
   int          starts_since_reset = 0;
   int          starts_queued = 0;
 
+  // A start command taken on the build stream takes effect once the probe side
+  // is idle, which can be after probe beats taken behind it. Those beats are
+  // answered by the load before it: its phase, id, failure flag and partition
+  // are kept here, and its dictionary stays until the first build-stream beat
+  // after the start command, which the block takes only once the start has
+  // taken effect.
+  bit          start_waiting = 1'b0;
+  phase_t      waiting_phase = PHASE_DISCARD;
+  int          waiting_load_id = 0;
+  bit          waiting_failed = 1'b0;
+  logic [4:0]  waiting_partition = '0;
+  longint      last_probe_cycle = 0;
+  bit          last_probe_waiting = 1'b0;
+
   logic [63:0] model_bitmap [512];
   bit          model_probe_used [2048];
   logic [63:0] model_probe_value [2048];
@@ -298,10 +312,11 @@ module isernia_tb;
   function automatic void model_start();
     if (batch_cut)
       fail("start command accepted while a probe batch cut by a core reset is open");
-    else if (batch_open)
-      fail("start command accepted while a probe batch is open");
-    if (result_queue.size() != 0)
-      fail($sformatf("start command accepted with %0d result beats still to leave", result_queue.size()));
+    start_waiting = 1'b1;
+    waiting_phase = phase;
+    waiting_load_id = load_id;
+    waiting_failed = load_failed;
+    waiting_partition = load_partition;
     load_id = (load_id + 1) % 16;
     starts_seen++;
     starts_since_reset++;
@@ -312,6 +327,16 @@ module isernia_tb;
     start_key = programmed_key;
     load_partition = partition;
     start_cycle = cycle;
+  endfunction
+
+  // the start command has taken effect by the first build-stream beat behind it
+  function automatic void model_start_effect();
+    if (batch_open)
+      fail("first build-stream beat after a start command taken while a probe batch is open");
+    if (result_queue.size() != 0)
+      fail($sformatf("first build-stream beat after a start command taken with %0d result beats still to leave",
+                     result_queue.size()));
+    start_waiting = 1'b0;
     clear_dictionary();
   endfunction
 
@@ -344,6 +369,8 @@ module isernia_tb;
     code = data[79:64];
     value = data[63:0];
     bad_build_code = (code[15:14] != 2'b00 || code[13:9] != load_partition);
+    if (start_waiting)
+      model_start_effect();
     if (kind == KIND_COMMAND && opcode == OP_START) begin
       if (phase == PHASE_DISCARD || phase == PHASE_READY)
         model_start();
@@ -481,7 +508,14 @@ module isernia_tb;
   function automatic void model_probe_beat(logic [63:0] data, logic [7:0] keep, logic last);
     result_t expected;
     logic [15:0] code;
-    if (phase == PHASE_DISCARD) begin
+    phase_t      answer_phase;
+    int          next_load_id;
+    bit          next_failed;
+    logic [4:0]  next_partition;
+    answer_phase = start_waiting ? waiting_phase : phase;
+    last_probe_cycle = cycle;
+    last_probe_waiting = start_waiting;
+    if (answer_phase == PHASE_DISCARD) begin
       beats_discarded++;
       if (first_access_after_reset && cycle != core_release_cycle + first_access_edge())
         fail($sformatf("first probe beat after the core reset taken at edge %0d after rst_n rose, expected %0d",
@@ -492,12 +526,21 @@ module isernia_tb;
         batch_cut = 1'b0;
       return;
     end
-    if (phase != PHASE_READY) begin
+    if (answer_phase != PHASE_READY) begin
       fail("probe beat accepted while a load is in progress");
       return;
     end
     if (batch_cut)
       fail("probe beat of a batch cut by a core reset answered from the next load");
+    // a beat taken while a start command waits is answered by the load before it
+    next_load_id = load_id;
+    next_failed = load_failed;
+    next_partition = load_partition;
+    if (start_waiting) begin
+      load_id = waiting_load_id;
+      load_failed = waiting_failed;
+      load_partition = waiting_partition;
+    end
     expected.data = '0;
     expected.alternate = '0;
     expected.keep = '0;
@@ -510,6 +553,9 @@ module isernia_tb;
         codes_accepted++;
       end
     end
+    load_id = next_load_id;
+    load_failed = next_failed;
+    load_partition = next_partition;
     expected.has_alternate = (cycle - partition_changed) < PARTITION_SETTLE_CYCLES;
     expected.last = last;
     expected.accepted = cycle;
@@ -700,6 +746,7 @@ module isernia_tb;
   // an open batch is kept through a core reset alone
   function automatic void model_core_reset();
     phase = PHASE_DISCARD;
+    start_waiting = 1'b0;
     load_id = 0;
     load_failed = 1'b0;
     batch_cut = batch_open;
@@ -754,7 +801,7 @@ module isernia_tb;
     end else begin
       if (core_checking && $isunknown({s_build_tready, s_probe_tready, m_result_tvalid}))
         fail("a control output of the core is unknown after reset");
-      if (core_checking && phase != PHASE_DISCARD && phase != PHASE_READY &&
+      if (core_checking && phase != PHASE_DISCARD && phase != PHASE_READY && !start_waiting &&
           cycle > start_cycle + 3 && s_probe_tready === 1'b1)
         fail("s_probe_tready high during a load");
       if (trace && s_build_tvalid && s_build_tready === 1'b1)
@@ -1617,6 +1664,48 @@ module isernia_tb;
     end
   endfunction
 
+  // A start command and a lone probe beat with one valid lane and tlast, in
+  // phase 5 with the probe side idle, the beat offered from four cycles before
+  // to four cycles after the start command. Both streams are released in one
+  // time step, so the gap counters alone set the cycles between the offers.
+  // Each lane's code has a match in the current load. A beat that the current
+  // load answers, also one taken after the start command, has its result valid
+  // at the eighth edge (the fixed-latency check in check_result); one that
+  // waits at the port is answered by the next load, also at the eighth edge.
+  task automatic start_offsets(inout int worst);
+    logic [15:0] code;
+    longint      offset;
+    int          taken_behind;
+    taken_behind = 0;
+    for (int offer = -4; offer <= 4; offer++) begin
+      wait_loaded();
+      wait_results();
+      code = probe_code(plan_match_locals[$urandom % plan_match_locals.size()]);
+      // both streams are held while they are filled, which can take a cycle
+      build_gap = 1000;
+      probe_gap = 1000;
+      queue_random_load(64, 256, 64);
+      push_probe(code, 16'd0, 16'd0, 16'd0, 4'b0001, 1'b1);
+      build_gap = (offer < 0) ? -offer : 0;
+      probe_gap = (offer > 0) ? offer : 0;
+      wait_build_sent();
+      wait_loaded();
+      wait_results();
+      if (!last_strict)
+        fail("bench sent a lone probe beat around a start command without a fixed latency");
+      if (last_latency > worst)
+        worst = last_latency;
+      offset = last_probe_cycle - start_cycle;
+      if (last_probe_waiting && offset > 0)
+        taken_behind++;
+      $display("start offset %0d: start command taken at cycle %0d, probe beat at cycle %0d (%0d), answered by the %s load, valid %0d edges after its transfer",
+               offer, start_cycle, last_probe_cycle, offset,
+               (last_probe_waiting || offset < 0) ? "current" : "next", last_latency);
+    end
+    if (taken_behind == 0)
+      fail("no probe beat was taken behind a start command and answered by the current load");
+  endtask
+
   task automatic test_latency();
     int worst;
     logic [15:0] codes [4];
@@ -1645,6 +1734,7 @@ module isernia_tb;
     pick_conflict_free(1'b0, 0, codes);
     send_isolated({other_partition(), codes[0][10:0]}, codes[1], {other_partition(), codes[2][10:0]}, codes[3],
                   4'b1111, 1'b1, worst);
+    start_offsets(worst);
     $display("FIGURE probe_latency_cycles %0d", worst);
 
     // burst after the groups

@@ -21,6 +21,7 @@ module load_unit_tb;
   logic             cfg_clear = 1'b0;
   logic             probe_idle = 1'b1;
   logic             probe_enable;
+  logic             probe_open;
   logic             probe_discard;
   logic             load_failed;
   logic [3:0]       load_id;
@@ -51,6 +52,7 @@ module load_unit_tb;
     .cfg_clear      (cfg_clear),
     .probe_idle     (probe_idle),
     .probe_enable   (probe_enable),
+    .probe_open     (probe_open),
     .probe_discard  (probe_discard),
     .load_failed    (load_failed),
     .load_id        (load_id),
@@ -213,17 +215,21 @@ module load_unit_tb;
     if (cycle > 2 && rst && s_build_tready) begin
       fail("s_build_tready high in reset");
     end
-    if (!rst && $isunknown({s_build_tready, probe_enable, probe_discard, load_failed, load_id, status_words, xlat_ce, xlat_we, bitmap_ce, bitmap_we})) begin
+    if (!rst && $isunknown({s_build_tready, probe_enable, probe_open, probe_discard, load_failed, load_id, status_words, xlat_ce, xlat_we, bitmap_ce, bitmap_we})) begin
       fail("control output unknown after reset");
     end
     if (!rst && s_build_tvalid && s_build_tready && status_words[2:0] == 3'd2) begin
       fail("build beat accepted while inserts or rebuilds are pending");
     end
-    if (!rst && loads_done == 0 && status_words[2:0] == 3'd0 && !probe_discard && u_dut.u_build_in.state != u_dut.u_build_in.ARM) begin
+    if (!rst && loads_done == 0 && status_words[2:0] == 3'd0 && !probe_discard && u_dut.u_build_in.state != u_dut.u_build_in.ARM &&
+        u_dut.u_build_in.state != u_dut.u_build_in.START) begin
       fail("probe beats not discarded before the first start");
     end
     if (!rst && probe_enable && (probe_discard || status_words[2:0] != 3'd5)) begin
       fail("probe_enable high outside probing");
+    end
+    if (!rst && probe_open && (!probe_enable || u_dut.u_build_in.state == u_dut.u_build_in.ARM)) begin
+      fail("probe port open without probing, or while a start command checks the probe side");
     end
     if (!rst && u_dut.u_translate.merge_write && u_dut.u_translate.lookup_read) begin
       fail("translation read and write in the same cycle");
