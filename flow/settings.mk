@@ -98,6 +98,11 @@ UNIT_REGIONS      :=
 # get: the window band between the bank rows, whose density stood above the
 # mean and where global routing overflowed, at both full-size levels
 PAD_BOX           := 100.44 47.52 156.60 100.56 1
+# isernia's window cells spread up to about 3 um west of that box, where its
+# global routing overflowed at x 99 um, so its box begins 7.56 um further west
+ifeq ($(LEVEL),isernia)
+PAD_BOX           := 92.88 47.52 156.60 100.56 1
+endif
 ifeq ($(LEVEL),isernia_compact)
 PLACE_DENSITY     := 0.76
 UNIT_REGIONS      := u_load.u_hasher 35.64 10.80 83.16 47.52
