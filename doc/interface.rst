@@ -643,9 +643,14 @@ Core reset alone
   the output slice and all valid bits are cleared. Macro contents are kept but
   are not used, because fill counts are zero and the banks are cleared by the
   next load.
-* Result beats in flight are lost. STATUS, DROPPED, ENTRIES, the active key
-  and ERRORS other than [4] return to zero, and the ring's copy shows these
-  values after the first handshake round that follows the reset.
+* Result beats in flight are lost, and so are build beats that the block has
+  accepted but not yet acted on. A start command that was accepted and was
+  still waiting for the probe side is among them: it does not take effect,
+  and the beats behind it are dropped as beats of phase 0, so the sender
+  sends the load again after the reset.
+* STATUS, DROPPED, ENTRIES, the active key and ERRORS other than [4] return
+  to zero, and the ring's copy shows these values after the first handshake
+  round that follows the reset.
 * No transfer is accepted on either stream at any edge before the fourth
   rising edge of ``clk`` after ``rst_n`` rises. From then on probe beats are
   accepted and discarded until the first start command takes effect. Build
@@ -659,9 +664,9 @@ Core reset alone
 A probe batch cut by a core reset stays open, and STATUS[13] stays 1 through
 the reset. Its remaining beats are accepted and discarded with no result
 beat, and the next start command waits until the batch's ``tlast`` has been
-accepted. This holds also for a start command that was already waiting on the
-build stream when the reset came. No beat of a cut batch is answered from the
-next load.
+accepted. This holds also for a start command that was already offered on
+the build stream, and not yet accepted, when the reset came. No beat of a cut
+batch is answered from the next load.
 
 The sender must finish a cut batch, either with its remaining beats or with
 an empty batch (one null beat with ``tlast``). A sender that never finishes
