@@ -61,25 +61,38 @@ if {[llength $unconstrained] > 0} {
 
 # Cells that the first placement put in a crowded box of the core get empty
 # sites on their right, so that the timing-driven placement spreads them
-# and leaves the box at no more than the mean density.
+# and leaves the box at no more than the mean density. PAD_BOX holds one or
+# more boxes, each as x_min y_min x_max y_max sites in um from the core's
+# corner; a cell in several boxes takes the most sites.
 if {$::env(PAD_BOX) ne ""} {
-  lassign $::env(PAD_BOX) x_min y_min x_max y_max pad_sites
+  if {[llength $::env(PAD_BOX)] % 5 != 0} {
+    error "place: PAD_BOX needs five numbers for each box, not '$::env(PAD_BOX)'"
+  }
   set core [$block getCoreArea]
   set dbu [$block getDbUnitsPerMicron]
-  set padded {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} {
-      continue
+  set pads {}
+  foreach {x_min y_min x_max y_max pad_sites} $::env(PAD_BOX) {
+    set inside 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x [expr {(([$box xMin] + [$box xMax]) / 2.0 - [$core xMin]) / $dbu}]
+      set y [expr {(([$box yMin] + [$box yMax]) / 2.0 - [$core yMin]) / $dbu}]
+      if {$x >= $x_min && $x < $x_max && $y >= $y_min && $y < $y_max} {
+        incr inside
+        set name [$inst getName]
+        if {![dict exists $pads $name] || [dict get $pads $name] < $pad_sites} {
+          dict set pads $name $pad_sites
+        }
+      }
     }
-    set box [$inst getBBox]
-    set x [expr {(([$box xMin] + [$box xMax]) / 2.0 - [$core xMin]) / $dbu}]
-    set y [expr {(([$box yMin] + [$box yMax]) / 2.0 - [$core yMin]) / $dbu}]
-    if {$x >= $x_min && $x < $x_max && $y >= $y_min && $y < $y_max} {
-      lappend padded $inst
-    }
+    puts "place: $inside cells padded by $pad_sites sites in $x_min $y_min $x_max $y_max"
   }
-  set_placement_padding -instances [lmap inst $padded {$inst getName}] -right $pad_sites
-  puts "place: [llength $padded] cells padded by $pad_sites sites in $x_min $y_min $x_max $y_max"
+  foreach pad_sites [lsort -integer -unique [dict values $pads]] {
+    set_placement_padding -instances [dict keys [dict filter $pads value $pad_sites]] -right $pad_sites
+  }
 }
 
 # timing-driven placement and repair

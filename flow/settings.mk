@@ -48,9 +48,10 @@ BANK_CHANNEL         := 12.00
 EAST_STRIP           := 18.90
 endif
 # Width of the buffer-only strip along the value macro's pin edge, where
-# the speed grade's global routing is tightest (x 37 um, y 100 to 110 um).
+# the speed grade's global routing is tightest (x 37 um, y 100 to 110 um)
+# and the compact level's overflowed (x 35 um, y 83 um).
 VALUE_PIN_STRIP  := 0
-ifeq ($(LEVEL),isernia_1200)
+ifneq ($(filter $(LEVEL),isernia_1200 isernia_compact),)
 VALUE_PIN_STRIP  := 2.16
 endif
 TAP_DISTANCE     := 25
@@ -94,9 +95,10 @@ POWER_ACTIVITY     := 0.2
 PLACE_DENSITY     := 0.62
 # units placed in a region of their own, as name and core box in um
 UNIT_REGIONS      :=
-# a crowded box of the core, in um, and the sites of padding that its cells
-# get: the window band between the bank rows, whose density stood above the
-# mean and where global routing overflowed, at both full-size levels
+# crowded boxes of the core, each in um from the core's corner with the
+# sites of padding that its cells get: the window band between the bank
+# rows, whose density stood above the mean and where global routing
+# overflowed, at both full-size levels
 PAD_BOX           := 100.44 47.52 156.60 100.56 1
 # isernia's window cells spread up to about 3 um west of that box, where its
 # global routing overflowed at x 99 um, so its box begins 7.56 um further west
@@ -106,11 +108,13 @@ endif
 ifeq ($(LEVEL),isernia_compact)
 PLACE_DENSITY     := 0.76
 UNIT_REGIONS      := u_load.u_hasher 35.64 10.80 83.16 47.52
-# the band from about 8 um west of the window logic, where the compact
-# level's global routing overflowed at x 77 um, to the core's east edge,
-# where it overflowed at x 153 um once the box began at 75.60 um, as
-# isernia's box reaches it
-PAD_BOX           := 75.60 47.52 156.60 83.28 1
+# The band from west of the window logic to the core's east edge, where
+# the compact level's global routing overflowed at x 77 and 153 um; it
+# begins at 68.04 um, since window row registers still overflowed at its
+# west edge at 75.60 um (x 78 um). Over the west bitmap stack and the mouth
+# of the bitmap channel the window's bitmap tracking logic overflowed at x 88
+# to 105 um, y 54 to 62 um, so cells there take two sites.
+PAD_BOX           := 68.04 47.52 156.60 83.28 1 84.24 47.52 115.56 60.48 2
 endif
 
 # Spare cells for later metal changes are placed with the logic, before
