@@ -156,8 +156,9 @@ optimism means that every port of the group is pessimistic by at least that
 much. The comparison fails on optimism beyond 1.0 ps. The figures below are
 those of the ``func`` model of release 1.4 at ``isernia``, in ps, from run 23
 (runs/13_port_wires.rst). The worst optimism and largest pessimism of each
-level and mode are given for release 2.0 in runs/14_release_2_0.rst and for
-release 2.1 in runs/16_release_2_1.rst.
+level and mode are given for release 2.0 in runs/14_release_2_0.rst, for
+release 2.1 in runs/16_release_2_1.rst and for release 2.2 in
+runs/17_release_2_2.rst.
 
 .. list-table::
    :header-rows: 1
@@ -559,7 +560,7 @@ Scan
      - Clock
      - Input
      - Output
-     - Length in release 2.1 (all three levels)
+     - Length in releases 2.1 and 2.2 (all three levels)
    * - 0 to 5
      - ``clk``
      - ``scan_in[i]``
@@ -581,7 +582,7 @@ the partition bits of the probe input's two code registers, 40 flip-flops,
 are kept since release 2.1, because the window compares them with the
 load's partition. The two flip-flops of ``u_ring_active_sync`` are on a
 ``clk`` chain at every level, the first stage shifting into the second
-(chain 3 at ``isernia`` and ``isernia_1200``, chain 0 at
+(in release 2.2 chain 3 at ``isernia`` and ``isernia_1200``, chain 1 at
 ``isernia_compact``). The chain of each flip-flop is listed in the layout's
 scan report (layout/reports/scan_chains.txt).
 
@@ -832,6 +833,29 @@ less hold at ``s_build_tdata[23]`` than its flat timing at SS (5.6 ps at TT,
 cell and the model's timer drove it from an ideal edge. The model now carries
 7.08 ps more hold there at SS (6.56 and 6.39 ps at TT and FF, section Timing
 model), its worst optimism is 0.3 ps, and the grade's layout is unchanged.
+
+Release 2.2
+-----------
+
+Release 2.2 is a new mask set of all three levels, from RTL that mends the
+latency of a probe beat taken at the two edges after a start command.
+Ports, pin positions, outlines, clocks, modes, port budgets, the scan chains
+and the reserved M7 tracks are those of release 2.1. The chip sees these
+changes:
+
+* A probe beat that ``s_probe_tready`` takes at the first or second edge
+  after a start command is answered by the current load at the fixed
+  latency (result valid at the eighth edge without a bank conflict), where
+  release 2.1 gave the eleventh or tenth edge. While a start command checks
+  the probe side, ``s_probe_tready`` is low for three cycles; if the check
+  finds a beat taken, probing goes on and the start command waits
+  (doc/interface.rst, section Start command).
+* Every cell placement, the clock tree and the wiring are new. The clock
+  reaches the 650 registers behind the stream ports of ``isernia`` 228.4 to
+  252.2 ps after ``clk`` at SS (mean 241.2 ps, 23.7 ps apart), those of the
+  grade 205.9 to 218.8 ps (650 registers, mean 212.7 ps) and those of the
+  compact level 227.5 to 257.7 ps (651 registers, mean 248.6 ps), ``make
+  port-clock``. The models carry these latencies.
 
 Release 2.1
 -----------

@@ -298,6 +298,14 @@ A start command takes effect in phase 0 or 5 once two conditions hold:
   is 0) and each accepted probe beat has left as a result beat, or has been
   discarded.
 
+Once both hold, the block closes the probe port for three cycles
+(``s_probe_tready`` low) and checks the probe side again. A probe beat that
+the registered ``s_probe_tready`` took at the two edges after the port began
+to close is treated like any other: in phase 5 the current load answers it,
+its result valid at the eighth edge when no request of its group waits for
+a bank, and in phase 0 it is discarded. The start command then waits for its
+batch and its rows and checks again, with the port open meanwhile.
+
 While the start command waits, no build beat behind it is accepted. When it
 takes effect it copies the programmed key into the active key, adds one to
 the load id, clears ENTRIES, the rebuild count and the load-failed flag,

@@ -1450,19 +1450,22 @@ Routing rule
 ~~~~~~~~~~~~
 
 Global routing must end with no gcell edge over its adjusted capacity before
-detailed routing starts, at every level. The levels meet it by floorplan and
-placement, never by the router's capacity or derating. ``isernia`` keeps its
-floorplan and macro positions, and pads every cell that the first placement
-puts in its window band between the bank rows (x 100.44 to 156.60 µm) by one
-site. The speed grade shares them and pads the same band, puts its port
-buffers at their pins as the compact level does, because its pins are
-``isernia``'s and do not follow its own placement, and keeps a 2.16 µm
-buffer-only strip along the value macro's pin edge, where its 512 data pins
-escape. The compact level pads every cell that the first placement puts in
-its band between the bank rows from 75.60 µm to the core's east edge by one
-site, which holds its window region below the mean density. The attempts and
-their figures are recorded in runs/14_release_2_0.rst and
-runs/16_release_2_1.rst.
+detailed routing starts, at every level. The levels aim at it by floorplan
+and placement, never by the router's capacity or derating. ``isernia`` keeps
+its floorplan and macro positions, and pads every cell that the first
+placement puts in its window band between the bank rows (x 92.88 to 156.60
+µm) by one site. The speed grade shares them, pads the band from 100.44 µm,
+puts its port buffers at their pins as the compact level does, because its
+pins are ``isernia``'s and do not follow its own placement, and keeps a 2.16
+µm buffer-only strip along the value macro's pin edge, where its 512 data
+pins escape. The compact level keeps the same strip, pads every cell that the
+first placement puts in its band between the bank rows from 68.04 µm to the
+core's east edge by one site, and by two sites those over the west bitmap
+stack and the mouth of the bitmap channel (x 84.24 to 115.56 µm, y 47.52 to
+60.48 µm). In release 2.2 the compact level misses the rule by one edge, one
+track over, after three attempts, and detailed routing clears it. The
+attempts and their figures are recorded in runs/14_release_2_0.rst,
+runs/16_release_2_1.rst and runs/17_release_2_2.rst.
 
 Reference model results
 -----------------------
@@ -1520,4 +1523,6 @@ into the RTL, which is otherwise the frozen RTL, and lays all three levels
 out anew (section Full-layer respin, release 2.0). Release 2.1 mends four
 faults of that RTL at the ports and registers (doc/interface.rst, sections
 Resets, Start command and Build, bitmap and probe-entry parts) and lays all
-three levels out anew again.
+three levels out anew again. Release 2.2 mends the latency of a probe beat
+taken at the two edges after a start command (section Load and probe
+sequence) and lays all three levels out anew once more.

@@ -526,22 +526,133 @@ area the standard-cell area without the macros.
      - -
      - 16_release_2_1.rst
 
-Runs 8 to 11, 13, 15, 16, 22, 24, 27, 28, 35, 41, 44 and 50 are timed at 0.833 ns. Slack marked (layout tool) is the layout tool's own figure after finishing, where no sign-off timing was run. Run 8 is the sign-off command's timing
+   * - 53
+     - ``isernia`` 2.2 attempt 1, release 2.1's flow on the mended RTL; routed
+     - +48.7 (layout tool)
+     - 0
+     - +7.6
+     - 1 edge
+     - 0
+     - not recorded
+     - 17_release_2_2.rst
+   * - 54
+     - ``isernia_1200`` 2.2, release 2.1's flow on the mended RTL; routed
+     - +34.1 (layout tool)
+     - 0
+     - +10.4
+     - 0 edges
+     - 0
+     - not recorded
+     - 17_release_2_2.rst
+   * - 55
+     - ``isernia_compact`` 2.2 attempt 1, release 2.1's flow on the mended RTL; routed
+     - +38.4 (layout tool)
+     - 0
+     - +13.8
+     - 2 edges
+     - 0
+     - not recorded
+     - 17_release_2_2.rst
+   * - 56
+     - ``isernia`` 2.2 attempt 2, the grade's value-macro strip; route stage
+     - +26.0 (layout tool, after repair at global route)
+     - 0
+     - +15.0
+     - 0 edges
+     - 0
+     - not recorded
+     - 17_release_2_2.rst
+   * - 57
+     - ``isernia_compact`` 2.2 attempt 2, the grade's value-macro strip; route stage
+     - +23.7 (layout tool, after repair at global route)
+     - 0
+     - +15.0
+     - 2 edges
+     - 0
+     - not recorded
+     - 17_release_2_2.rst
+   * - 58
+     - ``isernia`` 2.2 attempt 3, padded box from 92.88 um; route stage
+     - +44.3 (layout tool, after repair at global route)
+     - 0
+     - +15.0
+     - 0 edges
+     - 0
+     - not recorded
+     - 17_release_2_2.rst
+   * - 59
+     - ``isernia_compact`` 2.2 attempt 3, run 57 with the padded box from 68.04 um; route stage
+     - +36.4 (layout tool, after repair at global route)
+     - 0
+     - +15.0
+     - 3 edges
+     - 0
+     - not recorded
+     - 17_release_2_2.rst
+   * - 60
+     - ``isernia_compact`` 2.2 attempt 4, run 59 with two sites over the west bitmap stack and the channel mouth; route stage
+     - +33.0 (layout tool, after repair at global route)
+     - 0
+     - +15.0
+     - 1 edge
+     - 0
+     - not recorded
+     - 17_release_2_2.rst
+   * - 61
+     - ``isernia`` 2.2, run 58's box to GDS; routed
+     - +65.9 (layout tool)
+     - 0
+     - +12.2
+     - 0 edges
+     - 0
+     - not recorded
+     - 17_release_2_2.rst
+   * - 62
+     - ``isernia`` release 2.2, ``make signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS (29 passed), 18 of 18 project steps passing
+     - +78.2
+     - 0
+     - +12.5
+     - 0 edges
+     - 0
+     - 7,715.6
+     - 17_release_2_2.rst
+   * - 63
+     - ``isernia_1200`` release 2.2, ``make LEVEL=isernia_1200 signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS (29 passed), 18 of 18 project steps passing
+     - +41.4
+     - 0
+     - +9.8
+     - 0 edges
+     - 0
+     - 7,610.0
+     - 17_release_2_2.rst
+   * - 64
+     - ``isernia_compact`` release 2.2, ``make LEVEL=isernia_compact signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS (29 passed), 18 of 18 project steps passing
+     - +59.3
+     - 0
+     - +7.4
+     - 1 edge
+     - 0
+     - 7,672.5
+     - 17_release_2_2.rst
+
+Runs 8 to 11, 13, 15, 16, 22, 24, 27, 28, 35, 41, 44, 50, 54 and 63 are timed at 0.833 ns. Slack marked (layout tool) is the layout tool's own figure after finishing, where no sign-off timing was run. Run 8 is the sign-off command's timing
 alone, so its hold and overflow are those of the released layout.
 
 The window depth was set from the first synthesis (01_window_depth.rst).
 runs/signoff.csv holds the figures that the sign-off command recorded for
-release 2.1 in runs 49 (``isernia``), 50 (``isernia_1200``) and 51
+release 2.2 in runs 62 (``isernia``), 63 (``isernia_1200``) and 64
 (``isernia_compact``); earlier records are in the files of their releases'
 commits.
 runs/layout.png, runs/spares_isernia.png and runs/grid.png are the pictures
-of run 49, runs/layout_isernia_1200.png and runs/spares_isernia_1200.png
-those of run 50, and runs/layout_isernia_compact.png that of run 51, each
+of run 62, runs/layout_isernia_1200.png and runs/spares_isernia_1200.png
+those of run 63, and runs/layout_isernia_compact.png that of run 64, each
 drawn by ``make signoff`` in its run and reduced to 48 colours.
-runs/congestion_isernia_2_1.png, runs/congestion_isernia_1200_2_1.png and
-runs/congestion_isernia_compact_2_1.png are the congestion maps of the
-placements of runs 49 to 51 (``make congestion-map``), reduced to 48
-colours; runs/congestion_isernia_2_0.png, runs/congestion_isernia_1200_2_0.png
+runs/congestion_isernia_2_2.png, runs/congestion_isernia_1200_2_2.png and
+runs/congestion_isernia_compact_2_2.png are the congestion maps of the
+placements of runs 62 to 64 (``make congestion-map``), reduced to 48
+colours; runs/congestion_isernia_2_1.png, runs/congestion_isernia_1200_2_1.png
+and runs/congestion_isernia_compact_2_1.png those of runs 49 to 51,
+runs/congestion_isernia_2_0.png, runs/congestion_isernia_1200_2_0.png
 and runs/congestion_isernia_compact_2_0.png those of runs 33, 28 and 30, and
 runs/congestion_isernia_compact_1.png and runs/congestion_isernia_compact.png
 those of runs 18 and 19.

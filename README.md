@@ -10,144 +10,141 @@ stack (M1 to M7) with ten SRAM macros and about 50,000 placed cells, at three
 levels from one RTL: the block `isernia` for a 943 ps core clock at SS,
 0.63 V, 100 C, its speed grade `isernia_1200` with the same pins and outline
 for 833 ps (1.20 GHz), and the compact derivative `isernia_compact` with
-`isernia`'s clock on a die 22.2% smaller (160.92 x 129.60 um). Release 2.1
-mends four faults of release 2.0's RTL at the ports and registers (a ready
-and a valid that stayed high for one edge of a reset, STATUS states in
-between around a start command, and a probe code answered from another
-partition's entry) and lays every level out anew on the mended RTL, with
-release 2.0's pins and outline.
+`isernia`'s clock on a die 22.2% smaller (160.92 x 129.60 um). Release 2.2
+mends the latency of a probe beat taken at the two edges after a start
+command, which release 2.1 answered three or two cycles late, and lays every
+level out anew on the mended RTL, with release 2.0's pins and outline.
 
 ![routed block: cells in grey, the ten macros named, build and probe stream pins on the west edge in green, result pins on the east edge in orange, ring, scan, clock and reset pins on the south edge in blue](runs/layout.png)
 
-The picture shows `isernia`'s routed block of release 2.1 without M6 and M7:
+The picture shows `isernia`'s routed block of release 2.2 without M6 and M7:
 the value and code macros of the hash table in the north-west, the
 translation banks (XLAT) along the north edge and the bitmap banks in the
 south-east, with the streams entering on the west and the results leaving on
 the east. The spare clusters are marked in runs/spares_isernia.png, and the
 M6 and M7 grid is drawn in runs/grid.png. The speed grade
 (runs/layout_isernia_1200.png) has the same macros, pins and grid and its
-own placement. The pictures are drawn by `make signoff` in run 49
-(`isernia`) and run 50 (`isernia_1200`).
+own placement. The pictures are drawn by `make signoff` in run 62
+(`isernia`) and run 63 (`isernia_1200`).
 
 ![routed compact derivative: the same ten macros on the smaller outline, the stream pins below the value macro on the west edge, the result pins on the east edge](runs/layout_isernia_compact.png)
 
 The compact derivative keeps the topology on a core of 156.60 x 125.28 um,
 with its own pins, 12 um bank channels and the hasher in a region of its
 own. The picture is drawn by `make LEVEL=isernia_compact signoff` in run
-51.
+64.
 
 ## Targets and results
 
-The figures of release 2.1 come from the whole `make signoff
-SIGNOFF_ARGS=--record` of each level (`isernia` in run 49,
-`isernia_1200` in run 50 and `isernia_compact` in run 51), one whole
-sign-off at a time in one checkout whose build folder started empty, with
-the RTL, flow, constraints and sign-off configurations of commit f570f65,
-recorded in runs/signoff.csv and runs/16_release_2_1.rst, and from the
-project's own checks in those runs. Release 2.0's figure stands in
-parentheses where it differs. Each level is one flat layout, so the sign-off
-command's timing of the flat block is the flat timing.
+The figures of release 2.2 come from the whole `make signoff
+SIGNOFF_ARGS=--record` of each level (`isernia` in run 62, `isernia_1200`
+in run 63 and `isernia_compact` in run 64), one whole sign-off at a time,
+recorded in runs/signoff.csv and runs/17_release_2_2.rst, and from the
+project's own checks in those runs and `make port-clock` and `make
+region-density` after them. Run 62 had the RTL, constraints and sign-off
+configurations of commit 5dd26c4 and the flow of 9d48210, whose `isernia`
+layout the flow of 5dd26c4 gives again bit for bit; runs 63 and 64 had
+those of 5dd26c4. Release 2.1's figure stands in parentheses where it
+differs. Each level is one flat layout, so the sign-off command's timing of
+the flat block is the flat timing.
 
 | Target | Specification | `isernia` | `isernia_1200` | `isernia_compact` |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 30 ps setup and 8 ps hold uncertainty | 943 ps (`isernia`, `isernia_compact`), 833 ps (`isernia_1200`) | setup +53.8 ps (+47.6), hold +12.2 ps (+8.3) | setup +50.6 ps (+50.3), hold +9.1 ps (+9.8) | setup +54.4 ps (+56.3), hold +8.7 ps (+7.9) |
-| Probe latency without bank conflicts | at most 10 cycles | 8 cycles, but 10 or 11 for a probe beat taken one or two edges after a start command (open, see Status) | the same | the same |
+| Core clock at SS, 0.63 V, 100 C, 30 ps setup and 8 ps hold uncertainty | 943 ps (`isernia`, `isernia_compact`), 833 ps (`isernia_1200`) | setup +78.2 ps (+53.8), hold +12.5 ps (+12.2) | setup +41.4 ps (+50.6), hold +9.8 ps (+9.1) | setup +59.3 ps (+54.4), hold +7.4 ps (+8.7) |
+| Probe latency without bank conflicts | at most 10 cycles | 8 cycles, beats taken at the two edges after a start command included (10 and 11 for those in 2.1) | the same | the same |
 | Uniform random codes | at least 3 codes per cycle, sustained | 3.20 sustained (cycle model, 8,192 beats from the 1,024th); 3.24 in the bench's workload run (512 beats from the first handshake) | the same | the same |
 | Single hot code | 4 codes per cycle | 4.00 | 4.00 | 4.00 |
-| Size | about 50,000 placed cells, at most 100,000 | 49,933 function cells (49,677) and 484 spares (506), 42,094 synthesized (41,863) | 48,764 (48,810) and 495 (506), 41,966 synthesized (41,906) | 50,661 (49,538) and 495 (484), 42,094 synthesized (41,863) |
+| Size | about 50,000 placed cells, at most 100,000 | 49,973 function cells (49,933) and 484 spares, 41,836 synthesized (42,094) | 48,484 (48,764) and 473 (495), 41,904 synthesized (41,966) | 49,543 (50,661) and 484 (495), 41,836 synthesized (42,094) |
 | Outline | die at most 26,809 um2 (`isernia_compact`: 20,860 um2), 1.25:1 | 182.52 x 146.88 um, equal to release 1.4's by the frozen check | the same | 160.92 x 129.60 um, equal to release 1.4's |
 | Pins | release 1.4's positions | 627 of 627 equal to release 1.4's table (frozen check and pin comparison of DEF and abstract) | the same | the same, against its own table |
-| Utilization, cells and macros over the core | at most 51% at the floorplan (`isernia_compact`: 63 to 65%) | 49.55% at the floorplan, 55.62% placed | 49.63%, 55.42% | 64.16%, 72.19% |
-| Global-route overflow before detailed routing | none | 0 edges | 0 edges | 0 edges |
+| Utilization, cells and macros over the core | at most 51% at the floorplan (`isernia_compact`: 63 to 65%) | 49.54% at the floorplan, 55.77% placed | 49.66%, 55.35% | 64.15%, 71.92% |
+| Global-route overflow before detailed routing | none | 0 edges | 0 edges | 1 edge, one track over, which detailed routing clears (0); open, see Status |
 | Layers | M1 to M7 only | no shape above M7 | no shape above M7 | no shape above M7 |
 | Reserved M7 tracks | every third track empty | 0 of 951 hit | 0 of 951 hit | 0 of 838 hit |
 | Grid share of free M6 and M7 tracks | at most 25% | 11.5% | 11.5% | 11.6% |
-| SLVT share | at most 32% of cells | 0.8% (407 of 50,417) | 2.5% (1,212 of 49,259) | 1.2% (626 of 51,156) |
+| SLVT share | at most 32% of cells | 1.2% (588 of 50,457) | 1.7% (836 of 48,957) | 1.0% (477 of 50,027) |
 | Static IR drop | at most 3% per rail | 0.89% (estimate) | 1.02% (estimate) | 0.88% (estimate) |
-| Power at TT, workload run | none | 88.0 mW (estimate) | 100.6 mW (estimate) | 88.2 mW (estimate) |
-| Clock skew, sign-off; port registers | none | 31.6 ps; 32.2 ps over the 650 stream port registers, reached 220 to 252 ps after `clk` | 21.9 ps; 10.0 ps over 648, 222 to 232 ps | 36.7 ps (26.2); 33.9 ps over 649, 234 to 268 ps |
-| Scan chains | every flip-flop of the function on a chain (the spare flip-flops are not) | 8 chains, 9,029 flip-flops (8,989), `u_ring_active_sync` on chain 3 | 9,029, on chain 3 | 9,029, on chain 0 |
+| Power at TT, workload run | none | 88.2 mW (estimate) | 100.5 mW (estimate) | 88.1 mW (estimate) |
+| Clock skew, sign-off; port registers | none | 21.2 ps (31.6); 23.7 ps over the 650 stream port registers, reached 228 to 252 ps after `clk` | 19.1 ps (21.9); 12.9 ps over 650, 206 to 219 ps | 33.0 ps (36.7); 30.3 ps over 651, 228 to 258 ps |
+| Scan chains | every flip-flop of the function on a chain (the spare flip-flops are not) | 8 chains, 9,029 flip-flops, `u_ring_active_sync` on chain 3 | 9,029, on chain 3 | 9,029, on chain 1 |
 | Router and DRC violations | none | 0 and 0 | 0 and 0 | 0 and 0 |
-| Line and branch coverage | at least 90% | 99.3% and 98.6% | 99.3% and 98.6% | 99.3% and 98.6% |
+| Line and branch coverage | at least 90% | 99.8% and 99.3% (99.3%, 98.6%) | 99.8% and 99.3% | 99.8% and 99.3% |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 |
-| Timing model against the flat block, `func` and `shift` | not optimistic beyond 1.0 ps | `func` at most 0.04 ps optimistic (0.12), `shift` at most 0.27 ps (0.10) | `func` at most 0.11 ps (0.07), `shift` at most 0.28 ps (0.07) | `func` at most 0.19 ps (0.45), `shift` at most 0.48 ps (0.53) |
+| Timing model against the flat block, `func` and `shift` | not optimistic beyond 1.0 ps | `func` at most 0.09 ps optimistic (0.04), `shift` at most 0.11 ps (0.27) | `func` at most 0.08 ps (0.11), `shift` at most 0.11 ps (0.28) | `func` at most 0.07 ps (0.19), `shift` at most 0.87 ps (0.48) |
 | Exported constraints against the level's own | none | equal worst setup and hold slack and endpoints in every path group, both modes, SS and FF, and every bounded crossing named | the same | the same |
 
 ## Status
 
-Release 2.1 mends four faults of release 2.0's RTL and lays all three levels
-out anew on it (runs/16_release_2_1.rst). The RTL, flow, constraints and
-sign-off configurations of the runs below are those of commit f570f65
-(`isernia`'s run began at 0577026, which differs only in the reference
-model, not among the sign-off command's inputs). In one checkout whose build
-folder started empty, one whole sign-off at a time:
+Release 2.2 mends the probe latency of a beat taken behind a start command
+and lays all three levels out anew on the mended RTL
+(runs/17_release_2_2.rst). One whole sign-off at a time, in one checkout:
 
-- `isernia` (run 49), `make signoff SIGNOFF_ARGS=--record`: SIGNOFF PASS
-  isernia, 29 passed (lock included), with all 18 project steps passing.
-- `isernia_1200` (run 50), `make LEVEL=isernia_1200 signoff
-  SIGNOFF_ARGS=--record`: SIGNOFF PASS isernia_1200, 29 passed, with all 18
+- `isernia` (run 62), `make signoff SIGNOFF_ARGS=--record` on commit
+  9d48210: SIGNOFF PASS isernia, 29 passed (lock included), with all 18
   project steps passing.
-- `isernia_compact` (run 51), `make LEVEL=isernia_compact signoff
-  SIGNOFF_ARGS=--record`: SIGNOFF PASS
-  isernia_compact, 29 passed, with all 18 project steps passing.
+- `isernia_1200` (run 63), `make LEVEL=isernia_1200 signoff
+  SIGNOFF_ARGS=--record` on commit 5dd26c4: SIGNOFF PASS isernia_1200, 29
+  passed, with all 18 project steps passing.
+- `isernia_compact` (run 64), `make LEVEL=isernia_compact signoff
+  SIGNOFF_ARGS=--record` on commit 5dd26c4: SIGNOFF PASS isernia_compact,
+  29 passed, with all 18 project steps passing.
 
-The release runs, `signoff run signoff/LEVEL.toml -j 8 --release`, each in
-an output folder of its own in the same build folders, read the recorded
-layouts unchanged and the figures that the record runs wrote to
-runs/signoff.csv (commit c4c3fb2): SIGNOFF PASS isernia, SIGNOFF PASS
-isernia_1200 and SIGNOFF PASS isernia_compact, 30 passed each. Release 2.1
-is commit c4c3fb2, whose RTL, flow, constraints and sign-off configurations
-are those of f570f65; the later commits add only documents, run records and
-pictures.
+Commit 5dd26c4 differs from 9d48210 in the flow alone: flow/place.tcl takes
+several padded boxes, and the compact level's settings change. `isernia`,
+laid out again with it (in the record run's build folder after run 62, and
+in a checkout of its own), gives run 62's routed DEF bit for bit (MD5
+317c82ce), and its GDS differs only in the time stamps. The compact
+level's views and model comparison were first run beside the grade's
+sign-off run, in the same build folder.
 
-The grade's and the compact level's project steps other than the sign-off
-run were first run beside the earlier levels' sign-off runs, in the same
-build folders, and their `make signoff` runs found the views, the model
-comparison and the pictures up to date and ran every other step again.
+The release runs, `signoff run signoff/LEVEL.toml -j 8 --release`, one at a
+time in an output folder of their own in the same build folders, on commit
+a07a27c, which adds the figures that the record runs wrote to
+runs/signoff.csv, had not ended when this README was written.
 
 No check of the sign-off command is listed as pending, and no limit was
 changed.
 
-Closed in release 2.1:
+Closed in release 2.2:
 
-- `s_build_tready` and `ring_out_valid` are low from the first edge at which
-  their domain's reset is in effect (the third rising edge after the pin
-  falls, or in test mode every edge with the pin low), gated with the reset
-  as `s_probe_tready` and `m_result_tvalid` were; no other output port takes
-  a handshake from a register that a reset clears one edge late.
-- STATUS, ENTRIES and ACTIVE_KEY show every change of a start command from
-  one edge on, so a read shows the state before it or after it.
-- A probe code reads the banks only when its partition is the load's, so a
-  code of PARTITION outside the load's partition, after a PARTITION write or
-  a ring reset, answers as no match. The reference model had the same fault
-  and is mended too.
-- The bench checks every handshake port from the first edge at which the
-  design's reset is in effect and fails a beat transferred there; a start
-  command offered at the first edge of a core reset and ring words at the
-  first edge of a ring reset (both modes), STATUS read back to back across
-  150 start commands, and the partition case above each fail on release
-  2.0's RTL and pass on release 2.1's.
-- Every level ends global routing with no edge over before detailed routing;
-  the grade now pads its window band as `isernia` does, and the compact
-  level pads its band from 75.60 um to the core's east edge.
+- A probe beat taken at the first or second edge after a start command
+  (`s_probe_tready` is registered and still high there) is answered by the
+  current load with its result valid at the eighth edge, as every other
+  beat without a bank conflict; release 2.1 gave the eleventh and the tenth
+  edge. rtl/build_in.sv keeps probing enabled while the start command checks
+  the probe side and closes only the probe port's ready meanwhile.
+- The bench's `latency` run offers a start command and a lone one-lane beat
+  with `tlast` from four cycles before to four after it, and its latency
+  figure counts those beats; the run fails on release 2.1's RTL at both
+  periods.
+- doc/interface.rst (section Core reset alone) says that a start command
+  already taken and waiting for the probe side is lost with a core reset.
 
 Open and known weak points:
 
-- A probe beat accepted one or two edges after a start command, while the
-  start checks that the probe side is idle (`s_probe_tready` is registered
-  and still high there), waits in the probe input through the three cycles
-  before the start gives way, so its result becomes valid at the eleventh
-  or tenth edge instead of the eighth. That breaks the latency rule of
-  doc/interface.rst (section Result stream) and, at the eleventh edge, the
-  requirement of at most 10 cycles. A separate testbench outside the
-  repository found it on release 2.1's RTL and on release 2.0's; the
-  project's bench did not catch it. Release 2.1 was limited to the four
-  faults, so it is not mended.
+- The compact level ends its first global route with one gcell edge one
+  track over its adjusted capacity (x 88.4 um, y 61.0 um, among the window's
+  bitmap tracking logic over the west bitmap stack), against the rule of no
+  overflow before detailed routing; detailed routing clears it (0
+  violations). Three attempts, each at the place where the previous one
+  overflowed, took it from two edges to one (runs 55, 57, 59 and 60 in
+  runs/17_release_2_2.rst); as the plan allows after three, the best stands
+  and the item stays open.
+- A probe sender whose batches begin at the first or second edge after each
+  attempt of a start command to take effect, such as one-beat batches every
+  10 or 11 cycles in phase 5, holds the start command back for as long as it
+  keeps that rhythm, since each attempt finds the probe side busy again; in
+  phase 0 a sender that keeps `s_probe_tvalid` high holds the first start
+  command back the same way. doc/interface.rst leaves each such meeting to
+  either order but bounds no wait. Found by a review testbench of the
+  release 2.2 change outside the repository, also on release 2.1's RTL; not
+  mended, since release 2.2 is limited to the latency fault.
 - Fed only at its edges, as the seven-layer stack allows, the block drops
   17.97% of the supply with the M7 strap ends alone and 10.30% with the M6
   strap ends too, against the 3% limit (estimates on release 2.1's layout,
   sign-off IR check with moved feed points, run 52 in
-  runs/16_release_2_1.rst). The M6 straps end 3.1 to 4.4 um inside the
+  runs/16_release_2_1.rst; release 2.2 keeps the grid and was not measured
+  so). The M6 straps end 3.1 to 4.4 um inside the
   outline, and by a sheet-model estimate no grid within its quarter of the
   free M6 and M7 tracks gets below about 5.5%, because the 0.032 um M7 straps
   are the top of the stack. The signed-off figure holds the M7 pins at the
@@ -180,16 +177,17 @@ Open and known weak points:
   (each difference lies in a cycle or a state that the specification leaves
   free) and undecided for the clock gate's inverted reset, so all five stay
   listed with their counterexamples (runs/14_release_2_0.rst); the checker
-  was not run on them again for release 2.1.
+  was not run on them again for release 2.1 or 2.2.
 - A batch presented before a core reset is still lost, as every row in
   flight is, and must be sent again after the next start command. Beats
   accepted at the two edges between a reset pin's fall and the reset taking
   effect are lost with the reset, as the interface allows.
 - The timing models assume the constraints' BUFx2 at every input and 5 fF
   at every output; a chip that drives a pin otherwise should time the pin's
-  wire from the SPEF. Below the comparison's 1.0 ps tolerance release 2.1's
-  models stay optimistic by up to 0.48 ps (the compact level's `shift` model
-  at SS and FF); the rests were not traced.
+  wire from the SPEF. Below the comparison's 1.0 ps tolerance release 2.2's
+  models stay optimistic by up to 0.87 ps (the compact level's `shift` model
+  at FF, at `s_build_tready` from `rst_n` through the bypassed
+  synchronizer); the rests were not traced.
 - The layout stages (route, ECO, finish) extract without cut resistance,
   because the stack's technology LEF gives the cut layers none, so their
   repair, their final SPEF and the hold-wire-share check take vias as
@@ -198,20 +196,48 @@ Open and known weak points:
   with the flat block on the hand-off SPEF within the tolerance; against the
   sign-off extraction, which reads 8% less capacitance, release 2.0's models
   read up to 19.9 ps optimistic, in both directions port by port, a cause
-  not traced (run 39, runs/15_views_cut_resistance.rst), and release 2.1's
-  were not compared with it. Release 2.1 was limited to the four faults, so
-  the layout stages were left as they were.
+  not traced (run 39, runs/15_views_cut_resistance.rst), and the models of
+  releases 2.1 and 2.2 were not compared with it. Releases 2.1 and 2.2 were
+  each limited to their faults, so the layout stages were left as they were.
+  The hold-wire-share check, which takes a best-case wire corner off the
+  hold slack, leaves 11.37 ps at `isernia`, 5.91 ps at the grade and 4.03 ps
+  at the compact level (runs 62 to 64).
 - The window band between the bank rows stands above the mean density at
-  the two full-size levels (54.1% against 45.7% at `isernia`, 53.1% against
+  the two full-size levels (53.3% against 45.6% at `isernia`, 53.7% against
   45.7% at the grade, both padded) with no global-route overflow; the plan's
   rule for that band was set for the compact level, where the band stands at
-  67.6% against a mean of 68.2%.
+  66.5% against a mean of 68.3%.
+- The load and probe unit benches (tests/load_unit, tests/probe_unit) are
+  not run by make or CI; they pass on release 2.2's RTL when run by hand.
 - The congestion maps come from OpenROAD's own global router, since the
   flow's router draws no picture.
 - The exported constraints come as one file per mode and sign-off corner,
   because the port budgets count from a register that the constraints pick
   per corner, and each file reproduces sign-off's timing at its own corner
   only.
+
+## Release 2.2
+
+Release 2.2 is a new layout of `isernia`, `isernia_1200` and
+`isernia_compact` on RTL that mends the latency of a probe beat taken at the
+two edges after a start command (runs/17_release_2_2.rst). It is a whole new
+run of every level, not an ECO: no ECO or metal-change script was written
+for it, and none of an earlier release is needed by it. Function, ports,
+throughput, clocks, modes, port budgets, outlines, pin positions, the scan
+chains' length and the locked limits are those of release 2.1.
+
+- rtl/build_in.sv keeps `probe_enable` high while a start command checks
+  the probe side (`ARM`) and clears it on the step to `START`; its new
+  output `probe_open` closes the probe port's ready meanwhile (rtl/probe_in.sv).
+- The bench's model lets a start command take effect at the first
+  build-stream beat behind it and answers probe beats taken before that
+  from the load before it; the `latency` run sweeps a start command and a
+  lone beat over nine offsets.
+- `isernia` pads its window band from 92.88 um instead of 100.44 um;
+  flow/place.tcl takes several padded boxes; the compact level keeps the
+  grade's value-macro strip, pads its band from 68.04 um and pads by two
+  sites over the west bitmap stack and the bitmap channel's mouth. Nine
+  layout runs, runs 53 to 61, led there (runs/17_release_2_2.rst).
 
 ## Release 2.1
 
@@ -287,6 +313,7 @@ runs/signoff.csv.
 
 | Release | Commit | Levels | Run record |
 |---|---|---|---|
+| 2.2, probe latency behind a start command mended | a07a27c (flow 5dd26c4) | all three, laid out anew | runs/17_release_2_2.rst |
 | 2.1, port and register faults mended | c4c3fb2 (flow f570f65) | all three, laid out anew | runs/16_release_2_1.rst |
 | 2.0, full-layer respin | 2ec8636 (flow 7ea4964) | all three, laid out anew | runs/14_release_2_0.rst |
 | 1.4, views corrected | cb841d4 (flow bd2c3b8) | all three, layouts of 1.2 and 1.3 | runs/13_port_wires.rst |
