@@ -213,10 +213,11 @@ floorplan at 8 threads.
   project steps and CI).
 * The release runs, ``signoff run signoff/LEVEL.toml -j 8 --release`` in an
   output folder of their own, one at a time on commit a07a27c, which adds the
-  rows that runs 62 to 64 wrote to runs/signoff.csv: not yet ended when this
-  record was written.
-* CI (``.ci/run``, empty HOME) on a fresh clone of commit 5dd26c4: not yet
-  ended when this record was written.
+  rows that runs 62 to 64 wrote to runs/signoff.csv: SIGNOFF PASS isernia,
+  30 passed (2,182 s); the grade's and the compact level's not yet ended when
+  this record was written.
+* CI (``.ci/run``, empty HOME) on a fresh clone of commit 5dd26c4: 26
+  passed, 0 failed (2,268 s, beside the release run of ``isernia``).
 
 Figures against release 2.1 (sign-off command, SS setup and worst hold over
 every corner and mode, in ps):

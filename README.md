@@ -100,7 +100,12 @@ sign-off run, in the same build folder.
 The release runs, `signoff run signoff/LEVEL.toml -j 8 --release`, one at a
 time in an output folder of their own in the same build folders, on commit
 a07a27c, which adds the figures that the record runs wrote to
-runs/signoff.csv, had not ended when this README was written.
+runs/signoff.csv, read the recorded layouts and those figures: SIGNOFF PASS
+isernia, 30 passed (record included); the grade's and the compact level's
+had not ended when this README was written.
+
+CI (`.ci/run` with an empty HOME) on a fresh clone of commit 5dd26c4: 26
+passed, 0 failed, in 38 minutes beside the release run of `isernia`.
 
 No check of the sign-off command is listed as pending, and no limit was
 changed.
