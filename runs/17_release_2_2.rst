@@ -214,10 +214,35 @@ floorplan at 8 threads.
 * The release runs, ``signoff run signoff/LEVEL.toml -j 8 --release`` in an
   output folder of their own, one at a time on commit a07a27c, which adds the
   rows that runs 62 to 64 wrote to runs/signoff.csv: SIGNOFF PASS isernia,
-  30 passed (2,182 s); the grade's and the compact level's not yet ended when
-  this record was written.
+  30 passed (2,182 s); SIGNOFF PASS isernia_1200, 30 passed (2,124 s);
+  SIGNOFF PASS isernia_compact, 30 passed (2,150 s).
 * CI (``.ci/run``, empty HOME) on a fresh clone of commit 5dd26c4: 26
   passed, 0 failed (2,268 s, beside the release run of ``isernia``).
+
+The end of each release run:
+
+.. code-block:: text
+
+   signoff 1.6d: isernia (block, asap7)
+   figures: ... synth_cells=41836 die_area_um2=26809 core_area_um2=25404
+     cell_area_um2=7715.6 wire_length_um=3.6955e+05 power_mw=88.242
+     period_ns=0.943 setup_slack_ns=0.078196 hold_slack_ns=0.01252
+     timed_endpoints=47197 exceptions=21 excepted_endpoints=6556
+   SIGNOFF PASS isernia: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   signoff 1.6d: isernia_1200 (block, asap7)
+   figures: ... synth_cells=41904 cell_area_um2=7610 wire_length_um=3.6247e+05
+     power_mw=100.46 period_ns=0.833 setup_slack_ns=0.041402
+     hold_slack_ns=0.009838 timed_endpoints=47199 exceptions=21
+     excepted_endpoints=6560
+   SIGNOFF PASS isernia_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   signoff 1.6d: isernia_compact (block, asap7)
+   figures: ... synth_cells=41836 die_area_um2=20855 core_area_um2=19619
+     cell_area_um2=7672.5 wire_length_um=3.5077e+05 power_mw=88.097
+     period_ns=0.943 setup_slack_ns=0.059306 hold_slack_ns=0.007378
+     timed_endpoints=47197 exceptions=21 excepted_endpoints=6556
+   SIGNOFF PASS isernia_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Figures against release 2.1 (sign-off command, SS setup and worst hold over
 every corner and mode, in ps):

@@ -608,7 +608,7 @@ area the standard-cell area without the macros.
      - not recorded
      - 17_release_2_2.rst
    * - 62
-     - ``isernia`` release 2.2, ``make signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS (29 passed), 18 of 18 project steps passing
+     - ``isernia`` release 2.2, ``make signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS (29 passed), 18 of 18 project steps passing; release run SIGNOFF PASS (30 passed)
      - +78.2
      - 0
      - +12.5
@@ -617,7 +617,7 @@ area the standard-cell area without the macros.
      - 7,715.6
      - 17_release_2_2.rst
    * - 63
-     - ``isernia_1200`` release 2.2, ``make LEVEL=isernia_1200 signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS (29 passed), 18 of 18 project steps passing
+     - ``isernia_1200`` release 2.2, ``make LEVEL=isernia_1200 signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS (29 passed), 18 of 18 project steps passing; release run SIGNOFF PASS (30 passed)
      - +41.4
      - 0
      - +9.8
@@ -626,7 +626,7 @@ area the standard-cell area without the macros.
      - 7,610.0
      - 17_release_2_2.rst
    * - 64
-     - ``isernia_compact`` release 2.2, ``make LEVEL=isernia_compact signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS (29 passed), 18 of 18 project steps passing
+     - ``isernia_compact`` release 2.2, ``make LEVEL=isernia_compact signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS (29 passed), 18 of 18 project steps passing; release run SIGNOFF PASS (30 passed)
      - +59.3
      - 0
      - +7.4

@@ -101,8 +101,10 @@ The release runs, `signoff run signoff/LEVEL.toml -j 8 --release`, one at a
 time in an output folder of their own in the same build folders, on commit
 a07a27c, which adds the figures that the record runs wrote to
 runs/signoff.csv, read the recorded layouts and those figures: SIGNOFF PASS
-isernia, 30 passed (record included); the grade's and the compact level's
-had not ended when this README was written.
+isernia, SIGNOFF PASS isernia_1200 and SIGNOFF PASS isernia_compact, 30
+passed each (record included). Release 2.2 is commit a07a27c, whose RTL,
+flow, constraints and sign-off configurations are those of 5dd26c4; the
+later commits add only documents, run records and pictures.
 
 CI (`.ci/run` with an empty HOME) on a fresh clone of commit 5dd26c4: 26
 passed, 0 failed, in 38 minutes beside the release run of `isernia`.
